@@ -9,9 +9,21 @@ if {$scan_enable eq "NULL"} {
 
 # Replace each DFFHQN with the SDFH of the same size and threshold
 # odb cannot swap masters whose pins differ, so each flip-flop is rebuilt under its own name.
+# Flip-flops whose names match SCAN_EXCLUDE stay as they are, such as a synchronizer's stages.
+set excluded [expr {[info exists ::env(SCAN_EXCLUDE)] ? $::env(SCAN_EXCLUDE) : {}}]
 set swapped 0
+set kept 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    set name [string map {\\ {}} [$inst getName]]
+    set skip 0
+    foreach pattern $excluded {
+        if {[string match $pattern $name]} { set skip 1 }
+    }
+    if {$skip} {
+        incr kept
+        continue
+    }
     if {![regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} $master -> size vt]} {
         if {[string match DFF* $master] || [string match DHL* $master] || [string match DLL* $master]} {
             error "[$inst getName] is a $master, which has no scan twin"
@@ -61,4 +73,4 @@ foreach tie $ties {
     }
 }
 
-puts "scan swap: $swapped flip-flops now SDFH, [llength $gates] clock gates enabled by scan_en"
+puts "scan swap: $swapped flip-flops now SDFH, $kept left out, [llength $gates] clock gates enabled by scan_en"

@@ -42,6 +42,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 \
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/cts_repair.tcl
 export FUNCTIONAL_SDC = constraints/ecc_tile_func.sdc
+# A margin of 20 ps, meant to cover hold inside the tile in the quadrant's flat timing, took 8,184
+# hold buffers and put the tile over its utilization target, so it stays at 10 ps.
 export HOLD_SLACK_MARGIN = 10
 
 # Global route
