@@ -13,6 +13,13 @@ foreach vt {RVT LVT SLVT} {
         read_liberty $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_${process}_nldm_211120.lib.gz
     }
 }
+
+# Read the macros' views of the same corner
+if {[info exists ::env(LAYOUT_MACRO_LIBS)]} {
+    foreach pattern $::env(LAYOUT_MACRO_LIBS) {
+        read_liberty [string map [list %corner% $corner] $pattern]
+    }
+}
 read_db $::env(LAYOUT_DB)
 
 # Estimate or extract the wires of the stage
@@ -51,6 +58,7 @@ set area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
+    if {[$master isBlock]} continue
     if {[string match TAPCELL* $name]} {
         dict incr counts taps
         continue

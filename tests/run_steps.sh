@@ -1,9 +1,9 @@
 #!/usr/bin/env bash
 # Step runner for CI
 # Each argument is "name=command". Every step runs, even after a failure, and the summary line
-# at the end counts them. A step whose name has a row in signoff/pending (key "name" after a
-# colon, as in "ecc_tile:tile-equiv") is a listed miss: it still runs and prints its result, and
-# its failure is counted apart without failing the run.
+# at the end counts them. A step whose name stands as a key in signoff/pending (a key without a
+# colon, as the project's own checks are listed) is a listed miss: it still runs and prints its
+# result, and its failure is counted apart without failing the run.
 set -u
 passed=0
 failed=0
@@ -14,7 +14,7 @@ for step in "$@"; do
     name=${step%%=*}
     command=${step#*=}
     listed=no
-    if grep -Eq "^[^ ]*:$name([[:space:]]|$)" signoff/pending 2>/dev/null; then
+    if grep -Eq "^$name([[:space:]]|$)" signoff/pending 2>/dev/null; then
         listed=yes
     fi
     echo "=== step $name: $command"

@@ -7,7 +7,7 @@ export PLATFORM = asap7
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
 QUADRANT_FLOW := $(PROJECT_DIR)/flow/ecc_quadrant
 
-# Libraries
+# Libraries and corners
 export CORNER = WC
 export ASAP7_USE_VT = RVT LVT SLVT
 
@@ -16,6 +16,13 @@ TILE_VIEWS ?= $(PROJECT_DIR)/build/tile_flow/views
 export ADDITIONAL_LEFS = $(TILE_VIEWS)/ecc_tile.lef
 export ADDITIONAL_LIBS = $(TILE_VIEWS)/ecc_tile_slow.lib
 export ADDITIONAL_GDS = $(TILE_VIEWS)/ecc_tile.gds
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/ecc_tile_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/ecc_tile_fast.lib
+
+# The platform bars every scan flip-flop and latch. SDFH stays for the scan swap. Clock inverters stay out
+# of data paths, where repair would use them as repeaters.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFF* DHL* DLL* CKINVDC*
 
 # Sources and constraints
 export VERILOG_FILES = $(PROJECT_DIR)/rtl/ecc_pkg.sv \
@@ -30,6 +37,7 @@ export NORTH_STRIP = 7.02
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 0.54
 export POST_FLOORPLAN_TCL = $(QUADRANT_FLOW)/floorplan.tcl
+export SCAN_EXCLUDE = *u_sync.*
 
 # Size the die from the tile's abstract, with 4 um beyond the end tiles
 TILE_SIZE := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(ADDITIONAL_LEFS) 2>/dev/null)
@@ -50,8 +58,31 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export GLOBAL_PLACEMENT_ARGS = -timing_driven
 export PLACE_DENSITY = 0.50
-export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(QUADRANT_FLOW)/repair.tcl
-
-# Routing
+export POST_GLOBAL_PLACE_TCL = $(QUADRANT_FLOW)/scan_stitch.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Clock tree
+# The tree is balanced against the tiles' own insertion delay, which their timing views give.
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_wires.tcl
+export CTS_ARGS = -repair_clock_nets -max_skew 30 \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+# Timing repair behind the tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_repair.tcl
+export FUNCTIONAL_SDC = $(PROJECT_DIR)/constraints/ecc_quadrant_func.sdc
+export HOLD_SLACK_MARGIN = 10
+
+# The tree reaches the ends of the row at over 600 ps, and 5% derates early and late then take about 60 ps
+# from hold at every port register, whose budget counts from the mean arrival with no minimum delay. The
+# delay cells, which the platform bars, pad those paths in fewer cells than buffers, and the cap on hold
+# buffers is raised, since the first repair stopped at the default 20% with 4,826 ends still short.
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
+export HOLD_BUFFER_PERCENT = 60
+
+# Global route
+
+# Detailed route
+# No metal fill, as in the tiles, since the keep-outs must stay bare.
+export PRE_FINAL_REPORT_TCL = $(QUADRANT_FLOW)/final_rc.tcl

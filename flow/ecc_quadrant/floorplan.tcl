@@ -1,5 +1,8 @@
 # Quadrant floorplan
 
+# Swap in the scan flip-flops before any fence takes them, since each swap makes a new instance
+source [file join [file dirname [info script]] .. scan_swap.tcl]
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -25,16 +28,29 @@ set tile_height [$master getHeight]
 puts "floorplan: tile [expr {$tile_width / double($dbu)}] x [expr {$tile_height / double($dbu)}] um"
 
 # Place the tiles west to east, unmirrored, on whole sites and rows
+# A tile's scan pins lie on its own M4 tracks and the rest on its M5 tracks. Each origin therefore also
+# sits a whole number of M5 pitches from the top's in x and of M4 pitches in y, or the router finds no
+# access to those pins.
+proc common_multiple {a b} {
+    set product [expr {$a * $b}]
+    while {$b} {
+        lassign [list $b [expr {$a % $b}]] a b
+    }
+    return [expr {$product / $a}]
+}
+set tech [ord::get_db_tech]
+set x_grid [common_multiple $site_width [[$tech findLayer M5] getPitch]]
+set y_grid [common_multiple $row_height [[$tech findLayer M4] getPitch]]
 set channel [expr {round($::env(TILE_CHANNEL) * $dbu)}]
 set row_width [expr {8 * $tile_width + 7 * $channel}]
-set west [expr {[$core xMin] + (([$core dx] - $row_width) / 2 / $site_width) * $site_width}]
-set south [expr {[$core yMin] + round(([$die yMin] + $::env(SOUTH_STRIP) * $dbu - [$core yMin]) / double($row_height)) * $row_height}]
-if {$west < [$core xMin] || $south + $tile_height > [$core yMax]} {
+set west [expr {[$core xMin] + ([$core dx] - $row_width) / 2}]
+set south [expr {round(([$die yMin] + $::env(SOUTH_STRIP) * $dbu) / double($y_grid)) * $y_grid}]
+if {$west < [$core xMin] || $south < [$core yMin] || $south + $tile_height > [$core yMax]} {
     error "floorplan: the row of tiles does not fit the core"
 }
 set origins {}
 foreach tile $tiles {
-    set x [expr {$west + (([llength $origins] * ($tile_width + $channel)) / $site_width) * $site_width}]
+    set x [expr {round(($west + [llength $origins] * ($tile_width + $channel)) / double($x_grid)) * $x_grid}]
     $tile setOrient R0
     $tile setLocation $x $south
     $tile setPlacementStatus FIRM
