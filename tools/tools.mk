@@ -14,7 +14,7 @@ RTL_ecc_tile = $(shell python3 -c 'import json; print(" ".join(json.load(open("s
 define stage_timing
 for corner in slow fast; do \
     LAYOUT_DB=$(3) LAYOUT_SDC=constraints/$(1)_func.sdc LAYOUT_STAGE=$(2) LAYOUT_CORNER=$$corner \
-        $(PNR) -exit flow/report_timing.tcl > $(WORK_$(1))/$(1)_$(2)_$$corner.txt || exit 1; \
+        LAYOUT_MACRO_LIBS="$(MACRO_LIBS_$(1))" $(PNR) -exit flow/report_timing.tcl > $(WORK_$(1))/$(1)_$(2)_$$corner.txt || exit 1; \
 done; \
 grep -E "^(report_timing|cells|threshold|worst|tns|mean)" $(WORK_$(1))/$(1)_$(2)_slow.txt $(WORK_$(1))/$(1)_$(2)_fast.txt
 endef
@@ -28,6 +28,7 @@ $(1)-synth: $$(WORK_$(2))/synth/$(2).v
 $$(WORK_$(2))/synth/inputs.sha256: FORCE
 	mkdir -p $$(@D)
 	sha256sum $$(RTL_$(2)) constraints/$(2)_func.sdc tools/synth.tcl > $$@.new
+	$$(if $$(SYNTH_ARGS_$(2)),echo "$$(SYNTH_ARGS_$(2))" >> $$@.new)
 	cmp -s $$@.new $$@ || mv $$@.new $$@
 	rm -f $$@.new
 
@@ -38,7 +39,8 @@ $$(WORK_$(2))/layout.sha256: $$(WORK_$(2))/synth/$(2).v FORCE
 	mkdir -p $$(@D)
 	{ sha256sum $$(WORK_$(2))/synth/$(2).v constraints/$(2)_func.sdc constraints/$(2)_shift.sdc \
 	    flow/$(2)/*.tcl flow/scan_*.tcl; \
-	  sed '/^# Clock tree$$$$/,$$$$d' flow/$(2)/config.mk | sha256sum; } > $$@.new
+	  sed '/^# Clock tree$$$$/,$$$$d' flow/$(2)/config.mk | sha256sum; \
+	  for file in $$(LAYOUT_INPUTS_$(2)); do sha256sum $$$$file || exit 1; done; } > $$@.new
 	cmp -s $$@.new $$@ || mv $$@.new $$@
 	rm -f $$@.new
 
@@ -59,7 +61,7 @@ $$(WORK_$(2))/route.sha256: FORCE
 	rm -f $$@.new
 
 $$(WORK_$(2))/synth/$(2).v: $$(WORK_$(2))/synth/inputs.sha256
-	$(SYNTH) tools/synth.tcl $(2) constraints/$(2)_func.sdc $$(WORK_$(2))/synth $$(RTL_$(2))
+	$(SYNTH) tools/synth.tcl $(2) constraints/$(2)_func.sdc $$(WORK_$(2))/synth $$(SYNTH_ARGS_$(2)) $$(RTL_$(2))
 
 # A new netlist or layout script clears the flow's own results, since make is told below never to
 # remake them
@@ -75,6 +77,7 @@ FLOW_$(2) = $$(MAKE) -f $(FLOW_HOME)/Makefile \
 	WORK_HOME=$$(CURDIR)/$$(WORK_$(2)) \
 	OPENROAD_EXE=$(PNR) \
 	SYNTH_NETLIST_FILES=$$(CURDIR)/$$(WORK_$(2))/synth/$(2).v \
+	$$(FLOW_ARGS_$(2)) \
 	-o $$(CURDIR)/$$(RESULTS_$(2))/1_2_yosys.v \
 	-o $$(CURDIR)/$$(RESULTS_$(2))/1_2_yosys.sdc
 
