@@ -13,6 +13,7 @@ XPROP_RTL_QUADRANT = $(shell python3 -c 'import json; print(" ".join(json.load(o
 XPROP_TILE_SYNTH ?= build/tile_flow/synth/ecc_tile.v
 XPROP_TILE_ROUTE ?= build/tile_flow/results/asap7/ecc_tile/base/6_final.v
 XPROP_QUADRANT_SYNTH ?= build/quad_flow/synth/ecc_quadrant.v
+XPROP_QUADRANT_ROUTE ?= build/quad_flow/results/asap7/ecc_quadrant/base/6_final.v
 
 # The kit has Verilog models for its regular-threshold cells only. Synthesis also uses the low and
 # super-low threshold cells, so those are simulated with the same models under their own names,
@@ -48,9 +49,10 @@ define xprop_run
 	grep -q '^xprop PASS $(3) $(1):' $(XPROP_BUILD)/$(1).log
 endef
 
-.PHONY: xprop xprop-tile-rtl xprop-quadrant-rtl xprop-tile-synth xprop-tile-route xprop-quadrant-gate xprop-bad
+.PHONY: xprop xprop-tile-rtl xprop-quadrant-rtl xprop-tile-synth xprop-tile-route xprop-quadrant-gate \
+    xprop-quadrant-route xprop-bad
 
-xprop: xprop-tile-rtl xprop-quadrant-rtl xprop-tile-synth xprop-tile-route xprop-quadrant-gate
+xprop: xprop-tile-rtl xprop-quadrant-rtl xprop-tile-synth xprop-tile-route xprop-quadrant-gate xprop-quadrant-route
 
 xprop-tile-rtl:
 	$(call xprop_run,tile-rtl,ecc_tile_reset_x_tb,ecc_tile,$(XPROP_RTL_TILE))
@@ -69,6 +71,9 @@ xprop-tile-route: $(XPROP_GATE_CELLS)
 # The top's netlist holds the tiles as black boxes and takes the routed tile
 xprop-quadrant-gate: $(XPROP_GATE_CELLS)
 	$(call xprop_run,quadrant-gate,ecc_quadrant_reset_x_tb,ecc_quadrant,$(XPROP_GATE_CELLS) $(XPROP_TILE_ROUTE) $(XPROP_QUADRANT_SYNTH),-nospecify -GSCAN_OUT_KNOWN=0)
+
+xprop-quadrant-route: $(XPROP_GATE_CELLS)
+	$(call xprop_run,quadrant-route,ecc_quadrant_reset_x_tb,ecc_quadrant,$(XPROP_GATE_CELLS) $(XPROP_TILE_ROUTE) $(XPROP_QUADRANT_ROUTE),-nospecify -GSCAN_OUT_KNOWN=0)
 
 # Show that a valid register left out of reset fails both testbenches
 XPROP_BAD_SOURCE = rtl/ecc_cmd_front.sv
