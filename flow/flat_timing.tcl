@@ -1,0 +1,237 @@
+# Flat timing of the quadrant and its tiles
+
+fconfigure stdout -buffering line
+set started [clock seconds]
+puts "flat_timing: mode $::env(FLAT_MODE), corner $::env(FLAT_CORNER)"
+
+proc fail {message} {
+    puts "flat_timing: FAIL $message"
+    exit 1
+}
+
+# Count a net's loads across the hierarchy
+# get_pins sees the net's own level only, so a net that leaves its module takes report_net's count.
+proc has_loads {net} {
+    if {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+        return 1
+    }
+    with_output_to_variable report { report_net [get_full_name $net] }
+    if {![regexp {Number of loads: (\d+)} $report -> loads]} {
+        fail "report_net [get_full_name $net] gave no count of loads"
+    }
+    return [expr {$loads > 0}]
+}
+
+# Check every input before reading any
+set libraries $::env(FLAT_LIBS)
+set top_netlist $::env(FLAT_TOP_NETLIST)
+set tile_netlist $::env(FLAT_TILE_NETLIST)
+set tile_spef $::env(FLAT_TILE_SPEF)
+set top_spef $::env(FLAT_TOP_SPEF)
+set sdc $::env(FLAT_SDC)
+set without_top_spef [expr {[info exists ::env(FLAT_NO_TOP_SPEF)] && $::env(FLAT_NO_TOP_SPEF) eq "1"}]
+if {![llength $libraries]} {
+    fail "no Liberty files given (FLAT_LIBS)"
+}
+if {$top_spef eq "" && !$without_top_spef} {
+    fail "no top SPEF given (FLAT_TOP_SPEF); set FLAT_NO_TOP_SPEF=1 to time the top without its wires"
+}
+foreach path [list {*}$libraries $top_netlist $tile_netlist $tile_spef $sdc {*}$top_spef] {
+    if {$path eq "" || ![file readable $path]} {
+        fail "missing input file '$path'"
+    }
+}
+
+# Read the libraries and link both netlists flat
+puts "flat_timing: reading [llength $libraries] Liberty files"
+foreach library $libraries {
+    read_liberty $library
+}
+puts "flat_timing: linking $top_netlist with $tile_netlist"
+read_verilog $top_netlist
+read_verilog $tile_netlist
+if {![link_design ecc_quadrant]} {
+    fail "link_design ecc_quadrant"
+}
+
+# Refuse cells that no library knows, unless they connect to nothing (taps and fill)
+set boxes {}
+foreach cell [get_cells -hierarchical *] {
+    if {[get_property $cell is_hierarchical] || [get_property $cell liberty_cell] ne "NULL"} continue
+    if {[llength [get_pins -quiet -of_objects $cell]]} {
+        dict incr boxes [get_property $cell ref_name]
+    }
+}
+if {[dict size $boxes]} {
+    fail "cells with no Liberty view: $boxes"
+}
+
+# Find the tile instances, each with cells of its own
+set tiles [lsort [lmap tile [get_cells -hierarchical -filter "ref_name == ecc_tile"] { get_full_name $tile }]]
+if {![llength $tiles]} {
+    fail "the netlist holds no instance of ecc_tile"
+}
+set pattern {}
+foreach tile $tiles {
+    dict set pattern $tile [string map {[ \\[ ] \\]} $tile]
+    if {![llength [get_cells -quiet [dict get $pattern $tile]/*]]} {
+        fail "tile $tile has no cells, so $tile_netlist does not define module ecc_tile"
+    }
+}
+puts "flat_timing: [llength $tiles] tiles: [join $tiles {, }]"
+
+# Read each tile's parasitics under its own instance, then the top's
+# FLAT_TILE_PATHS replaces the instance list, so that a wrong path can be shown to fail.
+set spef_paths $tiles
+if {[info exists ::env(FLAT_TILE_PATHS)] && [string trim $::env(FLAT_TILE_PATHS)] ne ""} {
+    set spef_paths $::env(FLAT_TILE_PATHS)
+}
+foreach path $spef_paths {
+    puts "flat_timing: reading $tile_spef for $path"
+    if {[catch {read_spef -path $path $tile_spef} message]} {
+        fail "read_spef -path $path $tile_spef stopped ($message); the path must name an instance of ecc_tile"
+    }
+}
+if {$without_top_spef} {
+    puts "flat_timing: NOTE No top SPEF was given (FLAT_NO_TOP_SPEF=1), so the top's nets carry pin loads only, and the annotation check covers the tiles alone."
+} else {
+    puts "flat_timing: reading $top_spef for the top"
+    read_spef $top_spef
+}
+
+# Sort the drivers that lack parasitics by level
+# A driver whose net has no load (an unused adder output, say) needs none and is not counted.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set missing [dict create top,none 0 top,part 0 tile,none 0 tile,part 0]
+set found {}
+set listed {}
+set kind ""
+foreach line [split $annotation \n] {
+    if {[regexp {^Found (\d+) (partially )?unannotated drivers} $line -> count partly]} {
+        set kind [expr {$partly eq "" ? "none" : "part"}]
+        dict set found $kind $count
+        dict set listed $kind 0
+        continue
+    }
+    set name [string trim $line]
+    if {$name eq ""} continue
+    if {$kind eq ""} {
+        fail "report_parasitic_annotation printed '$line' ahead of any count"
+    }
+    dict incr listed $kind
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+        set pin [get_ports -quiet $name]
+    }
+    if {![llength $pin]} {
+        fail "report_parasitic_annotation names '$name', which is no pin or port"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net] || ![has_loads $net]} continue
+    set plain [string map {\\ {}} $name]
+    set level top
+    foreach tile $tiles {
+        if {[string first $tile/ $plain] == 0} {
+            set level tile
+            break
+        }
+    }
+    if {[dict incr missing $level,$kind] <= 5} {
+        puts "flat_timing: no parasitics ($kind) at $level driver $plain"
+    }
+}
+if {[lsort [dict keys $found]] ne {none part} || $found ne $listed} {
+    fail "report_parasitic_annotation gave counts $found but listed $listed"
+}
+dict for {key count} $missing {
+    lassign [split $key ,] level kind
+    puts "flat_timing: unannotated $level $kind $count"
+}
+set limit $::env(FLAT_UNANNOTATED_LIMIT)
+set judged [dict get $missing tile,none]
+if {!$without_top_spef} {
+    set judged [expr {$judged + [dict get $missing tile,part] + [dict get $missing top,none] + [dict get $missing top,part]}]
+}
+if {$judged > $limit} {
+    fail "$judged drivers with loads lack parasitics (limit $limit); check the SPEF files and the instance paths given to read_spef"
+}
+
+# Read the constraints with the clocks propagated
+# The port budgets in the SDC count from the mean clock arrival, which needs the tree marked built.
+set ::clock_tree_built 1
+puts "flat_timing: reading $sdc"
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+# Group the paths by where they start and end
+set top_cells [get_cells * -filter "ref_name != ecc_tile"]
+set top_starts [concat $top_cells [all_inputs]]
+set top_ends [concat $top_cells [all_outputs]]
+set tile_cells {}
+foreach tile $tiles {
+    dict set tile_cells $tile [get_cells [dict get $pattern $tile]/*]
+}
+set all_tile_cells [concat {*}[dict values $tile_cells]]
+group_path -name top -from $top_starts -to $top_ends
+group_path -name top_to_tile -from $top_starts -to $all_tile_cells
+group_path -name tile_to_top -from $all_tile_cells -to $top_ends
+set groups {top top_to_tile tile_to_top tile_to_tile}
+set index 0
+foreach tile $tiles {
+    set others [concat {*}[dict values [dict remove $tile_cells $tile]]]
+    if {[llength $others]} {
+        group_path -name tile_to_tile -from [dict get $tile_cells $tile] -to $others
+    }
+    set group inside_tile$index
+    group_path -name $group -from [dict get $tile_cells $tile] -to [dict get $tile_cells $tile]
+    lappend groups $group
+    puts "flat_timing: group $group is $tile"
+    incr index
+}
+
+# Report setup and hold over the whole quadrant
+puts "flat_timing: timing the paths"
+foreach side {max min} check {setup hold} {
+    set failing {}
+    foreach end [find_timing_paths -path_delay $side -slack_max 0 -group_path_count 100000000 -endpoint_path_count 1] {
+        dict set failing [get_full_name [get_property $end endpoint]] 1
+    }
+    puts [format "flat_timing: %s worst %.1f tns %.1f failing %d" $check [worst_slack -$side] \
+        [total_negative_slack -$side] [dict size $failing]]
+}
+
+# Report the worst path and the failing endpoints of each group
+foreach side {max min} check {setup hold} {
+    foreach group $groups {
+        set ends [find_timing_paths -path_delay $side -path_group $group -group_path_count 1]
+        if {![llength $ends]} {
+            puts "flat_timing: $check group $group none"
+            continue
+        }
+        set end [lindex $ends 0]
+        set failing [find_timing_paths -path_delay $side -path_group $group -slack_max 0 \
+            -group_path_count 100000000 -endpoint_path_count 1]
+        set total 0.0
+        foreach path $failing {
+            set total [expr {$total + [get_property $path slack]}]
+        }
+        puts [format "flat_timing: %s group %s worst %.1f tns %.1f failing %d from %s to %s" $check $group \
+            [get_property $end slack] $total [llength $failing] \
+            [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+    }
+}
+
+# List the endpoints that no constraint reaches
+with_output_to_variable unconstrained { check_setup -verbose -unconstrained_endpoints }
+puts -nonewline $unconstrained
+set count 0
+if {[string trim $unconstrained] ne "" && ![regexp {There (?:is|are) (\d+) unconstrained endpoint} $unconstrained -> count]} {
+    fail "check_setup printed no count of unconstrained endpoints"
+}
+puts "flat_timing: unconstrained endpoints $count"
+
+# Print the worst paths of each group
+set paths $::env(FLAT_PATH_COUNT)
+report_checks -path_delay max -group_path_count $paths -endpoint_path_count 1 -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -group_path_count $paths -endpoint_path_count 1 -fields {slew cap fanout} -digits 1
+puts "flat_timing: done in [expr {[clock seconds] - $started}] s"
