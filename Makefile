@@ -6,7 +6,11 @@ export PDK_ROOT ?= /opt/pdk
 
 # Tool commands and layout stages
 include tools/tools.mk
--include tools/quadrant.mk
+include tools/quadrant.mk
+include tools/xprop.mk
+include tools/scan_sim.mk
+include tools/flat.mk
+include tools/reports.mk
 -include model/model.mk
 
 # Function checks by level
@@ -30,7 +34,8 @@ ci:
 	    "check-plan=$(MAKE) check-plan" \
 	    "tile-equiv=$(MAKE) tile-equiv tile-equiv-bad" \
 	    "tile-early=$(MAKE) tile-early" \
-	    "quadrant-early=$(MAKE) quadrant-early-synth"
+	    "quadrant-early=$(MAKE) quadrant-early-synth" \
+	    "reset-x=$(MAKE) xprop-tile-rtl xprop-quadrant-rtl xprop-bad"
 
 .PHONY: bench-tile bench-quadrant ci
 
@@ -48,3 +53,18 @@ quadrant-early-synth: $(QUADRANT_SYNTH)/ecc_quadrant.v
 	    --out build/signoff/ecc_quadrant.early
 
 .PHONY: quadrant-early-synth
+
+# Rebuild both levels to GDS from a clean checkout, sign them off and run the project's own checks
+# The tile's sign-off must pass before the quadrant's, whose levels check reads it.
+signoff:
+	tests/run_steps.sh \
+	    "tile-layout=$(MAKE) tile-final tile-views tile-final-report" \
+	    "tile-signoff=$(MAKE) tile-signoff" \
+	    "quadrant-layout=$(MAKE) quadrant-final quadrant-final-report" \
+	    "quadrant-signoff=$(MAKE) quadrant-signoff" \
+	    "flat-timing=$(MAKE) flat-timing flat-timing-bad" \
+	    "scan-shift=$(MAKE) scan-shift-tile scan-shift-quadrant scan-shift-bad" \
+	    "reset-x=$(MAKE) xprop xprop-bad" \
+	    "reports=$(MAKE) tile-reports quadrant-reports reports-bad"
+
+.PHONY: signoff
