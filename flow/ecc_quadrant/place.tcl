@@ -6,6 +6,11 @@ set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 buffer_ports
 
+# Buffer the clock and reset inputs by hand, which buffer_ports passes over
+foreach port {mclk scan_clk rst_n} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $port -buffer_name ${port}_input -net_name ${port}_buffered
+}
+
 # Fence each host and PHY port buffer with its tile's strip
 set bus_widths {}
 foreach term [$block getBTerms] {
