@@ -5,8 +5,8 @@ The plan was reviewed before design work by working concrete cases through
 it. Every finding below was fixed in the plan, or has its reason for no
 change, and names the test or run that shows the fix. Rows 1 to 8 come from
 the review of the plan, rows 9 to 11 from a second review of the plan that
-worked further cases through it, and row 12 from the cycle-by-cycle count of the merge loop in the
-specification.
+worked further cases through it, row 12 from the cycle-by-cycle count of the merge loop in the
+specification, and row 13 from the quadrant's first sign-off run.
 
 The ten testbench runs pass on the RTL, and so do the self-tests of the
 reference models (``model/ecc_code.py``, ``model/ecc_stream.py``) and the
@@ -145,3 +145,16 @@ sign-off are planned and not yet run.
        slots.
      - ``+test=masked`` and ``+test=workload`` (figure as in row 1, and no
        masked-write reads on the PHY port in consecutive cycles)
+   * - 13
+     - The plan ran each chain through the top's segment ahead of tile 0
+       and put the lock-up latches in at layout. The layout then drove every
+       tile's ``scan_in`` pins from the top's flip-flops and the new latches,
+       where the RTL drives them from ``scan_in`` and the tile before, so the
+       equivalence checks found 128 tile inputs that differ from the RTL.
+     - Minor
+     - The lock-up latches are in the RTL (``ecc_lockup``, one after each
+       tile on each chain), and the top's segment follows tile 7, between
+       the last latch and ``scan_out``. Every tile input is then driven as in
+       the RTL.
+     - Sign-off ``equiv`` and ``rtl`` on the quadrant, and the scan shift
+       simulation through every chain

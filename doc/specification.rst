@@ -493,8 +493,9 @@ The clock mux and the synchronizer are behind the wrapper modules
 could name kit cells, and the RTL names none. The RTL has no clock gates,
 and synthesis infers them from the register enables. The host ports are not
 registered in the top and pass through port buffers in the south strip. In
-the RTL the scan chain ports are connected in series, tile 0 to tile 7, and
-carry nothing until the flow inserts the chains.
+the RTL the scan chain ports are connected in series, tile 0 to tile 7, with
+a lock-up latch (``ecc_lockup``, a latch transparent while the clock is low)
+after each tile, and carry nothing until the flow inserts the chains.
 
 The top is about 15,000 cells after synthesis: 8 × 602 flip-flops in the PHY
 register banks, about 110 flip-flops of registers and request handling for
@@ -699,13 +700,14 @@ Scan
 Every flip-flop except the two of the reset synchronizer is a scan
 flip-flop. Each tile has 16 chains, stitched by placement, of about 950
 flip-flops each. The quadrant's chain *k* runs from ``scan_in[k]`` through
-the top's own segment, then through chain *k* of tiles 0 to 7, to
-``scan_out[k]``. A lock-up latch, transparent while the clock is low, sits at
-each boundary between the levels in the chain: between the top's segment and
-tile 0, and between each pair of tiles, placed in the channel beside the
-receiving tile's ``scan_in`` pins. The latch gives the next segment half a
-cycle of hold margin against the skew between the levels. ``scan_en`` gets a
-buffer tree in the top and in each tile.
+chain *k* of tiles 0 to 7, then through the top's own segment, to
+``scan_out[k]``. A lock-up latch, transparent while the clock is low, follows
+each tile: between each pair of tiles, and between tile 7 and the top's
+segment. The latch gives the next segment half a cycle of hold margin against
+the skew between the levels. The latches are in the RTL, so that each tile's
+``scan_in`` pins are driven in the layout exactly as in the RTL, and the
+layout stitches the top's segment between the last latch and ``scan_out[k]``.
+``scan_en`` gets a buffer tree in the top and in each tile.
 
 
 Power

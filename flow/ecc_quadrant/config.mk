@@ -37,7 +37,7 @@ export NORTH_STRIP = 7.02
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 0.54
 export POST_FLOORPLAN_TCL = $(QUADRANT_FLOW)/floorplan.tcl
-export SCAN_EXCLUDE = *u_sync.*
+export SCAN_EXCLUDE = *u_sync.* lockup*
 
 # Size the die from the tile's abstract, with 4 um beyond the end tiles
 TILE_SIZE := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(ADDITIONAL_LEFS) 2>/dev/null)
