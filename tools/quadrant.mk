@@ -9,6 +9,7 @@ RTL_ecc_quadrant = $(shell python3 -c 'import json; print(" ".join(json.load(ope
 
 # The synthesis script hands every word after the output folder to read_rtl, so -blackbox rides among the sources.
 SYNTH_ARGS_ecc_quadrant = -blackbox ecc_tile
+SYNTH_ENV_ecc_quadrant = SYNTH_LOCKUP_LATCH=DLLx1_ASAP7_75t_R
 FLOW_ARGS_ecc_quadrant = TILE_VIEWS=$(abspath $(TILE_VIEWS)) NUM_CORES=$(QUADRANT_CORES)
 LAYOUT_INPUTS_ecc_quadrant = $(addprefix $(TILE_VIEWS)/ecc_tile,.lef _slow.lib _fast.lib)
 MACRO_LIBS_ecc_quadrant = $(TILE_VIEWS)/ecc_tile_%corner%.lib
@@ -26,8 +27,12 @@ quadrant-bumps: $(WORK_ecc_quadrant)/ecc_quadrant_place.def
 # Draw the placed and the routed top
 quadrant-picture: $(WORK_ecc_quadrant)/ecc_quadrant_place.def
 	QT_QPA_PLATFORM=offscreen TILE_LEF=$(TILE_VIEWS)/ecc_tile.lef DEF=$< \
-	    PNG=$(WORK_ecc_quadrant)/ecc_quadrant_place.png $(OPENROAD) -exit -no_init flow/ecc_quadrant/picture.tcl
+	    PNG=$(WORK_ecc_quadrant)/ecc_quadrant_place.png $(OPENROAD) -exit -no_init flow/quadrant_picture.tcl
 
+# The second picture shows the middle of the row, with the clock mux, reset synchronizer and lock-up latches
 quadrant-final-picture: $(WORK_ecc_quadrant)/ecc_quadrant_final.def
-	QT_QPA_PLATFORM=offscreen TILE_LEF=$(TILE_VIEWS)/ecc_tile.lef DEF=$< \
-	    PNG=runs/ecc_quadrant_route.png $(OPENROAD) -exit -no_init flow/ecc_quadrant/picture.tcl
+	QT_QPA_PLATFORM=offscreen TILE_LEF=$(TILE_VIEWS)/ecc_tile.lef DEF=$< PICTURE_WIRES=1 \
+	    PNG=runs/ecc_quadrant_route.png $(OPENROAD) -exit -no_init flow/quadrant_picture.tcl
+	QT_QPA_PLATFORM=offscreen TILE_LEF=$(TILE_VIEWS)/ecc_tile.lef DEF=$< PICTURE_WIRES=1 \
+	    PICTURE_AREA="690 0 790 131.22" PNG=runs/ecc_quadrant_route_middle.png \
+	    $(OPENROAD) -exit -no_init flow/quadrant_picture.tcl

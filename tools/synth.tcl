@@ -24,9 +24,15 @@ flow_source $platform/setRC.tcl
 
 # Bar cells the layout avoids, latches, and flip-flops without a scan twin
 # Every register must map to DFFHQN, which the layout swaps for SDFH. DFFHQx4 has Q and no scan
-# version, and the asynchronous DFFASRHQN has none either.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*
-    ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* ICGx1_ASAP7_75t_L ICGx1_ASAP7_75t_SL}
+# version, and the asynchronous DFFASRHQN has none either. A level with scan lock-up latches names
+# their cell in SYNTH_LOCKUP_LATCH, and only that latch is freed.
+set latches {DLL*}
+if {[info exists ::env(SYNTH_LOCKUP_LATCH)]} {
+    set latches [list DLLx2* DLLx3* {*}[lsearch -all -inline -not -exact \
+        {DLLx1_ASAP7_75t_R DLLx1_ASAP7_75t_L DLLx1_ASAP7_75t_SL} $::env(SYNTH_LOCKUP_LATCH)]]
+}
+set_dont_use [list *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* {*}$latches \
+    ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* ICGx1_ASAP7_75t_L ICGx1_ASAP7_75t_SL]
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
 
 # Keep registers as written

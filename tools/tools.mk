@@ -28,7 +28,7 @@ $(1)-synth: $$(WORK_$(2))/synth/$(2).v
 $$(WORK_$(2))/synth/inputs.sha256: FORCE
 	mkdir -p $$(@D)
 	sha256sum $$(RTL_$(2)) constraints/$(2)_func.sdc tools/synth.tcl > $$@.new
-	$$(if $$(SYNTH_ARGS_$(2)),echo "$$(SYNTH_ARGS_$(2))" >> $$@.new)
+	$$(if $$(SYNTH_ARGS_$(2))$$(SYNTH_ENV_$(2)),echo "$$(SYNTH_ARGS_$(2)) $$(SYNTH_ENV_$(2))" >> $$@.new)
 	cmp -s $$@.new $$@ || mv $$@.new $$@
 	rm -f $$@.new
 
@@ -61,7 +61,7 @@ $$(WORK_$(2))/route.sha256: FORCE
 	rm -f $$@.new
 
 $$(WORK_$(2))/synth/$(2).v: $$(WORK_$(2))/synth/inputs.sha256
-	$(SYNTH) tools/synth.tcl $(2) constraints/$(2)_func.sdc $$(WORK_$(2))/synth $$(SYNTH_ARGS_$(2)) $$(RTL_$(2))
+	$$(SYNTH_ENV_$(2)) $(SYNTH) tools/synth.tcl $(2) constraints/$(2)_func.sdc $$(WORK_$(2))/synth $$(SYNTH_ARGS_$(2)) $$(RTL_$(2))
 
 # A new netlist or layout script clears the flow's own results, since make is told below never to
 # remake them
