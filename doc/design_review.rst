@@ -8,11 +8,10 @@ the review of the plan, rows 9 to 11 from a second review of the plan that
 worked further cases through it, row 12 from the cycle-by-cycle count of the merge loop in the
 specification, and row 13 from the quadrant's first sign-off run.
 
-The ten testbench runs pass on the RTL, and so do the self-tests of the
+The eleven testbench runs pass on the RTL, and so do the self-tests of the
 reference models (``model/ecc_code.py``, ``model/ecc_stream.py``) and the
-Murphi models (``make model``). The tile's trial placement run reached
-detailed placement. The layout runs after it, the quadrant's layout and
-sign-off are planned and not yet run.
+Murphi models (``make model``). Both levels have been routed and signed off
+in full once (the run records in ``runs/``).
 
 .. list-table::
    :header-rows: 1
@@ -61,7 +60,7 @@ sign-off are planned and not yet run.
      - The core is sized from the predicted placed area, and the floorplan
        script measures the placed figure.
      - The tile's trial placement run (46.6% before the clock tree, floorplan
-       check passed). The routed utilization is planned and not yet run.
+       check passed), and 49.4% routed in the tile's second pass.
    * - 5
      - On a clean codeword all 35 positions matched, so every clean read
        would count as corrected. Two equal errors give S0 = 0 with S1
@@ -90,7 +89,8 @@ sign-off are planned and not yet run.
      - Minor
      - Tile 0.5% and quadrant 2.0% of the 2.5% left at the workload's power,
        which is 3% at 1.2 times. Each bump is fed as points across its pad.
-     - Sign-off IR at both levels, planned and not yet run
+     - Sign-off IR at both levels (tile 0.38% and 0.37% in its second pass;
+       the quadrant in its first pass)
    * - 8
      - The test, clock and reset ports were listed per tile. The plan's
        utilization and sign-off's divide by different areas. The top was
@@ -101,8 +101,9 @@ sign-off are planned and not yet run.
        sized at about 18,000 placed cells, and the merge data given a
        register of its own.
      - The floorplan check's pin-order test and both utilization figures in
-       the tile's trial placement run, ``+test=masked``. Quadrant placement
-       is planned and not yet run.
+       the tile's trial placement run, ``+test=masked``, and the quadrant's
+       first pass (46,739 placed cells with its port buffers and about 19,000
+       hold cells).
    * - 9
      - With correction off, a ``READ`` A, a packet enabling correction and a
        ``READ`` B of a burst with one bad symbol were sent back to back. B
