@@ -14,9 +14,10 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offs
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.0 -pitch 7.2 -offset 1.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.0 -pitch 7.2 -offset 1.0
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
 
-# The kit's via arrays break cut spacing above M6 unless the cut pitch is given.
+# The kit's via arrays break cut spacing above M5 unless the cut pitch is given. Without it the V6
+# arrays of the rails' stacks up to M7 stood 34 nm apart, against 45 nm in the deck (V6.S.1-2-3).
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
