@@ -9,3 +9,18 @@ tile_first_pass,2026-12-20,59e25ec,ecc_tile,cts,0,0,10.0,,,8825.4,40349,49.2,1.7
 tile_first_pass,2026-12-20,59e25ec,ecc_tile,grt,0,0,10.1,0,,8899.9,41172,49.6,1.7,worst setup +23.6 ps at SS; the first routes overflowed 226 tracks on 179 edges
 tile_first_pass,2026-12-20,59e25ec,ecc_tile,route,0,0,5.6,0,0,8899.9,41172,49.6,1.7,extracted; worst setup +35.4 ps at SS; router clean in its sixth pass
 tile_first_pass,2026-12-20,59e25ec,ecc_tile,signoff,0,0,5.1,0,0,8899.9,41172,49.6,1.7,SIGNOFF FAIL on ir alone (VDD 0.776% and VSS 0.647% against 0.5%); setup +37.5 ps at SS; hold +5.1 ps at FF
+tile_second_pass_hold20,2026-12-20,6e5cb71,ecc_tile,route,0,0,15.1,0,0,9483.5,48943,52.5,1.6,working tree with HOLD_SLACK_MARGIN 20; 8184 hold buffers at the cap; over the 52% utilization target; not kept
+tile_second_pass,2026-12-20,6e5cb71,ecc_tile,cts,0,0,10.0,,,,,,,M5 straps every 5.4 um; insertion 234.3 to 253.4 ps at SS; skew 19.0 ps; 1553 hold buffers; worst setup +34.9 ps
+tile_second_pass,2026-12-20,6e5cb71,ecc_tile,route,0,0,9.4,0,0,8916.3,41334,49.4,1.9,flow extraction; worst setup +44.1 ps at SS; router clean
+tile_second_pass,2026-12-20,a7b0a24,ecc_tile,signoff,0,0,9.0,0,0,8916.3,41334,49.4,1.9,SIGNOFF PASS; setup +52.0 ps at SS; IR 0.38% VDD and 0.37% VSS; 13.7 mW; the run before it on the same layout failed ir only on stale pending rows
+quadrant_run3,2026-12-20,d1acab7,ecc_quadrant,grt,,,,,,,,,,global route stopped (DRT-0073): tile scan pins a quarter M4 pitch off the top's tracks
+quadrant_run4,2026-12-20,d1acab7,ecc_quadrant,cts,0,0,-88.3,,,,,,,hold repair stopped at its 20% cap (7247 buffers); misses at the PHY input registers
+quadrant_run6,2026-12-20,d1acab7,ecc_quadrant,route,0,0,5.4,,0,5309.4,49044,,0.3,delay cells freed and a 60% hold cap; sign-off slack passed; electrical failed on the mclk and rst_n port buffers
+quadrant_run7,2026-12-20,4b4d616,ecc_quadrant,signoff,0,0,-5.9,2,0,5633.7,52879,,0.3,slack and electrical only: hold -5.9 ps at FF on host_rd_ready into five tiles; setup +8.2 ps
+quadrant_run8,2026-12-20,4b4d616,ecc_quadrant,route,0,0,-9.3,,0,5296.2,49324,,,working tree with a 20 ps top hold margin; flow hold worse; not kept
+quadrant_run9,2026-12-20,4b4d616,ecc_quadrant,route,-5.5,-189.1,-10.1,,0,5174.9,46400,,,working tree with margin 20 and six-row lanes; not kept
+quadrant_run10,2026-12-20,4b4d616,ecc_quadrant,signoff,0,0,-5.9,2,0,5633.7,52879,,0.3,same database as run 7; equiv and rtl found 128 tile scan inputs rewired by the layout; run stopped
+quadrant_b1,2026-12-20,4b4d616,ecc_quadrant,route,0,0,-24.2,,0,5184.9,45158,,,working tree with the tiles on a clock branch of their own; tiles within 24 ps of each other; hold worse; not kept
+quadrant_run11,2026-12-20,30f890d,ecc_quadrant,route,0,0,3.7,4,0,5133.0,46739,,0.3,lock-up latches in the RTL and the top segment after tile 7; flow extraction; setup +19.2 ps at SS
+quadrant_run11,2026-12-21,30f890d,ecc_quadrant,signoff,0,0,-1.6,4,40270,5133.0,46739,,0.3,SIGNOFF FAIL: hold -1.6 ps at FF in shift mode (one endpoint); 40270 V6 spacing markers; setup +20.2 ps; IR 1.34% VDD and 1.25% VSS and levels pass in a second run; 135.7 mW
+quadrant_run12,2026-12-21,0f7433e,ecc_quadrant,route,0,0,7.7,2,0,5390.2,50124,,0.3,V6 cuts of the grid's M2-to-M7 stacks at a 0.078 um pitch (46 nm apart); flow extraction; setup +31.1 ps at SS; not signed off
