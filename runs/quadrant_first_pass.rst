@@ -1,0 +1,172 @@
+Quadrant first pass
+===================
+
+These runs took the quadrant from its trial placement to GDS and its first full sign-off. They
+added the top's scan segment and lock-up latches, the clock tree balanced against the tiles'
+insertion delay, timing repair at SS and FF, routing on M2 to M7 and the merged GDS. The tile views
+came from the tile's second pass (``runs/tile_second_pass.rst``). Each run is ``make
+quadrant-final quadrant-final-report`` (about 5 minutes on 8 threads, the flow's own timing at the
+end), and the kept one was signed off with ``make quadrant-signoff``. The timing figures in the
+table below are the flow's, with OpenROAD's extraction and no clock reconvergence credit. The
+sign-off figures come from the sign-off command's own extraction and timing.
+
+Runs
+----
+
+====== ======= ============================================================ ========================================
+Run    Commit  Change                                                       Outcome
+====== ======= ============================================================ ========================================
+3      d1acab7 Scan swap, top segment ahead of tile 0, latches at layout,   Global route stopped (DRT-0073): 256
+               tree balanced against the tiles, repair after the tree       tile scan pins on no M4 track
+4      d1acab7 Tiles on whole M4 and M5 pitches                             Routed; hold repair stopped at its cap
+                                                                            of 20% (7,247 buffers), -88 ps left
+5      d1acab7 Delay cells freed for hold, cap 60%                          Final report stopped (PSM-0021, M8
+                                                                            and M9 without resistance)
+6      d1acab7 M8 and M9 resistance for the final report                    GDS; sign-off slack passed, electrical
+                                                                            failed on mclk and rst_n port buffers
+7      4b4d616 Buffers on the mclk, scan_clk and rst_n ports                Sign-off: hold -5.9 ps at FF on
+                                                                            host_rd_ready into five tiles
+8      (none)  Top hold margin 20 ps                                        Flow hold -9.3 ps at FF; not kept
+9      (none)  Margin 20 ps and lanes of six rows beside the fences         Flow setup -5.5 ps, hold -10.1 ps;
+                                                                            not kept
+10     4b4d616 Run 7's settings again                                       Same database as run 7, cell for
+                                                                            cell; sign-off found the tiles'
+                                                                            scan inputs rewired
+b1     (none)  The tiles' clock pins on a branch and tree of their own      Tile spread 24 ps, not 75; hold
+                                                                            -24.2 ps at FF; not kept
+11     30f890d Lock-up latches in the RTL, top segment after tile 7         Signed off in full, below
+12     0f7433e V6 cut pitch in the grid's rail stacks                       Routed; not signed off
+====== ======= ============================================================ ========================================
+
+Tile pins off the top's tracks (run 3)
+--------------------------------------
+
+The trial floorplan put tile 0 at (3.942, 7.02) um. The tile's scan pins lie on its own M4 tracks
+(offset 0.012 um, pitch 0.048 um), so at the top they fell a quarter pitch off every M4 track, and
+global routing found no access point::
+
+    [ERROR DRT-0073] No access point for tile\[0\].u_tile/scan_out[0] (ecc_tile). 256 pins have none ...
+
+The floorplan now puts each tile's origin on a whole number of M5 pitches in x and M4 pitches in y,
+as well as on whole sites and rows (multiples of 0.432 um and 2.16 um). Tile 0 is at (3.888, 6.48)
+um, the channels are 9.72 to 10.15 um wide, and the bumps, which follow the die and the keep-outs,
+were pasted into the sign-off configuration again.
+
+Hold at the ports (runs 4 to 10)
+--------------------------------
+
+The tree starts at the clock mux in the middle of the north edge and reaches the ends of the
+1,476 um row through about 17 levels. The top's registers arrive at about 620 ps at SS and 380 ps at
+FF. The port budgets count from the mean arrival with a minimum delay of 0, so a register or tile
+whose clock comes later than the mean, with 5% late derate on its clock and 5% early derate on the
+reference, needs up to about 90 ps of padding for hold. Before repair, 4,486 endpoints missed hold,
+most of them the 2,248 PHY input registers and the host inputs that go straight to the tiles. The
+repair after the tree inserted 14,202 hold cells and the one after global routing 10,342 more, so
+the top has about 37,000 buffers among its 52,879 cells in run 7.
+
+Run 7 then missed hold by up to 5.9 ps at FF on ``host_rd_ready``, the one host input whose window
+inside the tile is narrow: the tile's view asks for 68.8 ps of hold at that pin at FF, and its setup
+slack at SS was only 20 to 55 ps. The repair reported that the rows beside the port buffers were
+full (RSZ-9481) and that the remaining padding would cost setup. A margin of 20 ps (run 8) and wider
+lanes beside the strips' fences (run 9) moved the placement and made both setup and hold worse, so
+neither was kept.
+
+The tiles' clock arrivals (run 9, flow extraction) show where the window goes. Each tile's registers
+come at its clock pin's arrival plus the insertion delay of its view:
+
+=========================== =========== ===========
+Registers                   SS, late    FF, late
+=========================== =========== ===========
+Top, mean                   677.9       418.4
+Tiles, mean                 718.0       439.4
+Tiles, earliest to latest   681.7-757.1 410.0-473.5
+=========================== =========== ===========
+
+The tree builder balances the tiles' pins against the top's registers through shared trunks and
+leaves the tiles 40 ps late on average and 75 ps apart. A trial (run b1) gave the tiles' pins a
+branch and a tree of their own from the clock mux and put delay cells ahead of the earlier side
+until the means met. The tiles then lay within 24 ps of each other and 8 ps of the top at SS, but
+23 ps late at FF, and the delay cells added 85 ps to every top register's latency, which the
+derates charge twice on every port path. Hold at ``host_rd_ready`` fell to -24.2 ps at FF, so the
+trial was not kept.
+
+Scan inputs of the tiles (run 10)
+---------------------------------
+
+Sign-off of run 10 failed both equivalence checks on the tiles' scan inputs::
+
+    FAIL  equiv        5 of 6 items passed, 1088 s
+            fail macros: 128 of 5320 macro inputs differ from the synthesised netlist: tile[7].u_tile/scan_in[0], ...
+
+The plan ran each chain through the top's segment ahead of tile 0 and put the lock-up latches in at
+layout, so the layout drove each tile's ``scan_in`` from a top flip-flop or a new latch, where the
+RTL drives it from ``scan_in`` or the tile before. Sign-off lists rewired ports only, not the pins of
+a block. The lock-up latches are now in the RTL (``rtl/ecc_lockup.sv``, one after each tile on each
+chain), and the layout stitches the top's segment between the last latch and ``scan_out``. The
+design review records this as row 13. The scan shift simulation passes through all 16 chains at
+their expected lengths (8,253 to 8,262 stages) on the routed netlists of both levels.
+
+Run 11
+------
+
+With the segment at the end of each chain the placement moved, and the flow's figures improved:
+
+=============================== =========== =========== =====
+Figure                          Run 10      Run 11      Unit
+=============================== =========== =========== =====
+Cells                           52,879      46,739
+Buffers                         36,890      30,768
+Cell area                       5,633.7     5,133.0     um2
+Worst setup slack, SS           +2.7        +19.2       ps
+Worst hold slack, SS            -2.0        +20.8       ps
+Worst hold slack, FF            -7.6        +3.7        ps
+Mean clock arrival, SS          618.8       528.3       ps
+=============================== =========== =========== =====
+
+The repair after the tree inserted 11,418 hold cells and the one after global routing 7,576.
+Global routing ended with 4 tracks of overflow on 4 gcell edges, in the south strip beside tile 0's
+csr pins, where detailed routing has room (62% of what it can fill there); detailed routing cleared
+every violation in its sixth pass (743, 197, 39, 8, 3, 0).
+
+Sign-off of run 11
+------------------
+
+``signoff run signoff/ecc_quadrant.toml --out build/signoff/ecc_quadrant.full -j 8 --record`` took
+114 minutes beside the tile's second sign-off run. Its verdict lines are in
+``runs/quadrant_first_pass_signoff.txt``. Twenty checks passed, among them equivalence and the RTL
+proof (6 of 6 each, the tiles' inputs now driven as in the RTL), placement, grid, routing, LVS,
+gatesim, coverage and mutants. The rest:
+
+- ``slack``: 35 of 36 items pass. Setup is +20.2 ps at SS, and hold passes in ``func`` mode at
+  every corner. In ``shift`` mode at FF one endpoint misses by 1.6 ps, from ``host_rd_ready[0]``
+  to tile 0's pin, for the reason given under "Hold at the ports" above.
+- ``drc``: the deck ran on 415 of the die's 2,072 windows and found 40,270 markers of V6.S.1-2-3
+  (45 nm between V6 cuts), the first at (462.08, 127.17) um in the north strip. They are the V6
+  arrays that the grid's M2-to-M7 stacks put under each M7 strap, whose cuts stand 34 nm apart
+  (``via6_7_544_36_1_8_66_66`` in the DEF, CUTSPACING 34). The tiles' M6-to-M7 arrays, built with
+  a cut pitch of 0.078 um, stand 46 nm apart and are clean.
+- ``power``, ``ir`` and ``levels`` could not run: the tile's sign-off report, which they read, was
+  being rewritten by the tile's own run at the time (``macro.report: there is no file``).
+- ``sdc``, ``exceptions``, ``clocks`` and ``constrained`` could not run: their timing audit in
+  ``shift`` mode at SS had not finished after 60 minutes. The configuration now sets a patience of
+  6.
+
+``power``, ``ir`` and ``levels`` were then run again on the same layout, with the tile's report in
+place (``--only power,ir,levels``, 14 minutes), and all three passed. The virus workload draws
+135.7 mW, each tile counted at the 13.7 mW of its own run, and the drop fed at the 87 bumps is
+1.34% on VDD and 1.25% on VSS against the quadrant's 2.0%. The worst points lie at the tiles'
+supply terminals, 9.39 mV on VDD in tile 0 and 8.77 mV on VSS in tile 4; the maps are
+``runs/ecc_quadrant_VDD_ir.png`` and ``runs/ecc_quadrant_VSS_ir.png``.
+
+The four timing audits were run again with a patience of 6 (``--only
+sdc,exceptions,clocks,constrained``). That run had not finished when this record was written, so
+the four checks stay unjudged.
+
+Run 12
+------
+
+Run 12 gives the grid's M2-to-M7 stacks a cut pitch of 0.078 um (commit 0f7433e). Every V6 array
+in its DEF then has its cuts 46 nm apart. The flow's figures were setup +31.1 ps at SS and hold
++14.8 ps at SS and +7.7 ps at FF, with 50,124 cells, 2 tracks of global-route overflow and a clean
+detailed route. It has not been signed off, so run 11 stays the quadrant's signed-off layout and
+its misses stand in ``signoff/pending``.
