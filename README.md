@@ -15,10 +15,10 @@ and keeps each tile's error counts and first failing address. The tile
 routed to GDS from committed files and have had a full sign-off run in both
 modes at every corner. The tile's run gave SIGNOFF PASS. The quadrant's run
 failed on one hold endpoint in shift mode (1.6 ps) and on V6 cut spacing in
-its grid; its power, IR drop and levels checks, which could not run beside
-the tile's run, passed when run again, and its four timing audits (`sdc`, `exceptions`, `clocks`, `constrained`)
-timed out after an hour and are not yet judged.
-The RTL is frozen (see below). The figures below come from the runs in
+its grid. Its power, IR drop and levels checks, which could not run beside
+the tile's run, passed when run again. Its four timing audits (`sdc`,
+`exceptions`, `clocks`, `constrained`) timed out after an hour and are not
+yet judged. The RTL is frozen (see below). The figures below come from the runs in
 `runs/runs.csv`: the tile's second pass on commit 6e5cb71 (its sign-off
 repeated on a7b0a24's configuration), the quadrant's run 11 on commit
 30f890d, the project's own checks on the same layouts, and the testbench and
@@ -34,8 +34,8 @@ spacing; its layout (run 12) is routed but not yet signed off.
 | Setup at SS, quadrant | slack at least 0 | +20.2 ps | quadrant sign-off, tiles by their views |
 | Hold at SS and FF, quadrant | slack at least 0 | func: pass at SS, TT and FF; **shift: -1.6 ps at FF on `host_rd_ready[0]`, one endpoint: missed** | quadrant sign-off, tiles by their views |
 | Flat timing across the hierarchy | slack at least 0 | **setup -41.2 ps (func, SS), hold -2.2 ps (shift, FF): missed** | `make flat-timing` on run 11 |
-| Host port budgets | 410 ps in and out | in the quadrant's SDC; sign-off `sdc` passes | quadrant sign-off |
-| PHY port budgets | 360 ps in and out | in the quadrant's SDC; sign-off `sdc` passes | quadrant sign-off |
+| Host port budgets | 410 ps in and out | in the quadrant's SDC; `sdc` passes in the early run, and the full run's audit did not finish | quadrant early and full sign-off |
+| PHY port budgets | 360 ps in and out | in the quadrant's SDC; `sdc` passes in the early run, and the full run's audit did not finish | quadrant early and full sign-off |
 | Read latency | at most 6 cycles | 3 | testbench `+test=workload` |
 | Throughput a tile | at least 281.6 Gb/s | 281.63 | testbench `+test=workload` |
 | Masked-write interval | at most 8 cycles | 6.49 | testbench `+test=masked`, `+test=workload` |
@@ -55,7 +55,8 @@ spacing; its layout (run 12) is routed but not yet signed off.
 | Power under the virus workload | recorded | tile 13.7 mW; quadrant 135.7 mW (each tile at its own run's 13.7 mW) | sign-off |
 
 The per-rail IR maps of the virus run are `runs/ecc_tile_VDD_ir.png`,
-`runs/ecc_tile_VSS_ir.png`, `runs/ecc_quadrant_VDD_ir.png` and `runs/ecc_quadrant_VSS_ir.png`. The routed quadrant is drawn in
+`runs/ecc_tile_VSS_ir.png`, `runs/ecc_quadrant_VDD_ir.png` and
+`runs/ecc_quadrant_VSS_ir.png`. The routed quadrant is drawn in
 `runs/ecc_quadrant_route.png` and, around its middle channel, in
 `runs/ecc_quadrant_route_middle.png`.
 
