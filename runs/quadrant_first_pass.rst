@@ -159,8 +159,9 @@ supply terminals, 9.39 mV on VDD in tile 0 and 8.77 mV on VSS in tile 4; the map
 ``runs/ecc_quadrant_VDD_ir.png`` and ``runs/ecc_quadrant_VSS_ir.png``.
 
 The four timing audits were run again with a patience of 6 (``--only
-sdc,exceptions,clocks,constrained``). That run had not finished when this record was written, so
-the four checks stay unjudged.
+sdc,exceptions,clocks,constrained``, 66 minutes) and all four passed (sdc 21 of 21, exceptions 3 of
+3, clocks 10 of 10, constrained 19 of 19 items). Together the three runs leave two misses on this
+layout: the one hold endpoint in ``shift`` mode and the V6 spacing.
 
 Run 12
 ------

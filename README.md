@@ -16,9 +16,9 @@ routed to GDS from committed files and have had a full sign-off run in both
 modes at every corner. The tile's run gave SIGNOFF PASS. The quadrant's run
 failed on one hold endpoint in shift mode (1.6 ps) and on V6 cut spacing in
 its grid. Its power, IR drop and levels checks, which could not run beside
-the tile's run, passed when run again. Its four timing audits (`sdc`,
-`exceptions`, `clocks`, `constrained`) timed out after an hour and are not
-yet judged. The RTL is frozen (see below). The figures below come from the runs in
+the tile's run, passed when run again, and so did its four timing audits
+(`sdc`, `exceptions`, `clocks`, `constrained`), which had timed out after an
+hour in the full run and took 66 minutes. The RTL is frozen (see below). The figures below come from the runs in
 `runs/runs.csv`: the tile's second pass on commit 6e5cb71 (its sign-off
 repeated on a7b0a24's configuration), the quadrant's run 11 on commit
 30f890d, the project's own checks on the same layouts, and the testbench and
@@ -34,8 +34,8 @@ spacing; its layout (run 12) is routed but not yet signed off.
 | Setup at SS, quadrant | slack at least 0 | +20.2 ps | quadrant sign-off, tiles by their views |
 | Hold at SS and FF, quadrant | slack at least 0 | func: pass at SS, TT and FF; **shift: -1.6 ps at FF on `host_rd_ready[0]`, one endpoint: missed** | quadrant sign-off, tiles by their views |
 | Flat timing across the hierarchy | slack at least 0 | **setup -41.2 ps (func, SS), hold -2.2 ps (shift, FF): missed** | `make flat-timing` on run 11 |
-| Host port budgets | 410 ps in and out | in the quadrant's SDC; `sdc` passes in the early run, and the full run's audit did not finish | quadrant early and full sign-off |
-| PHY port budgets | 360 ps in and out | in the quadrant's SDC; `sdc` passes in the early run, and the full run's audit did not finish | quadrant early and full sign-off |
+| Host port budgets | 410 ps in and out | in the quadrant's SDC; `sdc` passes | quadrant sign-off, audits run again |
+| PHY port budgets | 360 ps in and out | in the quadrant's SDC; `sdc` passes | quadrant sign-off, audits run again |
 | Read latency | at most 6 cycles | 3 | testbench `+test=workload` |
 | Throughput a tile | at least 281.6 Gb/s | 281.63 | testbench `+test=workload` |
 | Masked-write interval | at most 8 cycles | 6.49 | testbench `+test=masked`, `+test=workload` |
@@ -99,12 +99,7 @@ figures and causes:
   about 40 ps later than its own. Inside the tiles flat timing agrees with
   the tile alone (setup +51.7 against +52.0 ps, hold +9.0 ps at FF).
 
-Not yet judged or not yet run:
-- Quadrant `sdc`, `exceptions`, `clocks` and `constrained`: their timing
-  audit in shift mode at SS did not finish in the 60 minutes that the run
-  allowed. The configuration now gives it a patience of 6; a run with it had
-  not finished when these figures were written, so the four checks are
-  unjudged, neither passed nor failed.
+Not yet run:
 - `make signoff` end to end, and CI's time: CI took 34 minutes on a fresh
   clone with an empty HOME (9 steps, all passed), against an aim of 20.
 
