@@ -18,8 +18,8 @@ failed on one hold endpoint in shift mode (1.6 ps) and on V6 cut spacing in
 its grid. Its power, IR drop and levels checks, which could not run beside
 the tile's run, passed when run again, and so did its four timing audits
 (`sdc`, `exceptions`, `clocks`, `constrained`), which had timed out after an
-hour in the full run and took 66 minutes. The RTL is frozen (see below). The figures below come from the runs in
-`runs/runs.csv`: the tile's second pass on commit 6e5cb71 (its sign-off
+hour in the full run and took 66 minutes. The RTL is frozen (see below).
+The figures below come from the runs in `runs/runs.csv`: the tile's second pass on commit 6e5cb71 (its sign-off
 repeated on a7b0a24's configuration), the quadrant's run 11 on commit
 30f890d, the project's own checks on the same layouts, and the testbench and
 mutant runs of the sign-off runs. Commit 0f7433e then fixed the grid's V6
@@ -99,9 +99,11 @@ figures and causes:
   about 40 ps later than its own. Inside the tiles flat timing agrees with
   the tile alone (setup +51.7 against +52.0 ps, hold +9.0 ps at FF).
 
-Not yet run:
-- `make signoff` end to end, and CI's time: CI took 34 minutes on a fresh
-  clone with an empty HOME (9 steps, all passed), against an aim of 20.
+Not yet run, or not yet met:
+- `make signoff` has not been run end to end. Its steps ran one by one from
+  committed files, and a rebuild of the tile gave the same layout.
+- CI took 34 minutes on a fresh clone with an empty HOME (9 steps, all
+  passed), against an aim of 20.
 
 ## Building and checking
 
