@@ -8,7 +8,8 @@ set_clock_uncertainty -hold 8 [get_clocks mclk]
 # Select mclk at the clock mux. scan_mode is a static pin and stays low in functional operation.
 set_case_analysis 0 [get_ports scan_mode]
 
-# Hold scan_clk low too. It reaches only the clock mux, whose consensus term would otherwise pass it as an unclocked input.
+# Hold scan_clk low too. It reaches only the clock mux. Synthesis gives the mux a consensus term, which would pass
+# it as an unclocked input; the layout takes that term out again (flow/ecc_quadrant/clock_mux.tcl).
 set_case_analysis 0 [get_ports scan_clk]
 
 # Hold scan_en low, so that every scan flip-flop loads its functional input, as the tiles' own functional mode does.

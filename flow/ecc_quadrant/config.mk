@@ -81,6 +81,10 @@ export HOLD_SLACK_MARGIN = 10
 export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 export HOLD_BUFFER_PERCENT = 60
 
+# Shift mode clocks the same registers from scan_clk, whose way through the clock mux differs, and the
+# flow times only the functional mode. Its hold is repaired behind the functional repair.
+export HOLD_MODE_SDCS = $(PROJECT_DIR)/constraints/ecc_quadrant_shift.sdc
+
 # Global route
 
 # Detailed route

@@ -3,6 +3,9 @@
 # Swap in the scan flip-flops before any fence takes them, since each swap makes a new instance
 source [file join [file dirname [info script]] .. scan_swap.tcl]
 
+# Take the consensus term out of the clock mux
+source [file join [file dirname [info script]] clock_mux.tcl]
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]

@@ -11,6 +11,21 @@ foreach port {mclk scan_clk rst_n} {
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $port -buffer_name ${port}_input -net_name ${port}_buffered
 }
 
+# The functional constraints hold scan_clk at 0, so repair would take its input as a constant net and
+# resize or split it, and the shift mode's whole tree would then start from a slow edge. Keep its
+# buffer and both of its nets as built.
+# insert_buffer numbers the names that it is given, so the buffer is found from the port.
+set port_net [[$block findBTerm scan_clk] getNet]
+set loads [$port_net getITerms]
+if {[llength $loads] != 1} {
+    error "place: scan_clk should drive its input buffer alone, found [llength $loads] loads"
+}
+set port_buffer [[lindex $loads 0] getInst]
+foreach item [list $port_buffer $port_net [[$port_buffer findITerm Y] getNet]] {
+    $item setDoNotTouch 1
+}
+puts "place: [$port_buffer getName] and its nets kept as built"
+
 # Fence each host and PHY port buffer with its tile's strip
 set bus_widths {}
 foreach term [$block getBTerms] {
