@@ -5,6 +5,9 @@ SYNTH ?= gatesyn
 PNR ?= /usr/local/bin/laypnr
 OPENROAD ?= openroad
 
+# Jobs of a sign-off run; its results do not depend on them
+SIGNOFF_JOBS ?= 8
+
 # Work folders and sources by level
 WORK_ecc_tile ?= build/tile_flow
 RTL_ecc_tile = $(shell python3 -c 'import json; print(" ".join(json.load(open("signoff/designs/ecc_tile.json"))["files"]))')
@@ -164,10 +167,10 @@ $$(VIEWS_$(2))/$(2).gds: $$(RESULTS_$(2))/6_final.gds
 # Sign off the routed tile: slack and electrical alone between layouts, then the whole run
 # SIGNOFF_FLAGS=--record renews the tile's rows of runs/signoff.csv.
 $(1)-slack: $$(WORK_$(2))/$(2)_final.def
-	signoff run signoff/$(2).toml --only slack,electrical --out build/signoff/$(2).slack -j 8
+	signoff run signoff/$(2).toml --only slack,electrical --out build/signoff/$(2).slack -j $(SIGNOFF_JOBS)
 
 $(1)-signoff: $$(WORK_$(2))/$(2)_final.def
-	signoff run signoff/$(2).toml --out build/signoff/$(2).full -j 8 $$(SIGNOFF_FLAGS)
+	signoff run signoff/$(2).toml --out build/signoff/$(2).full -j $(SIGNOFF_JOBS) $$(SIGNOFF_FLAGS)
 
 $(1)-place-def: $$(WORK_$(2))/$(2)_place.def
 
