@@ -25,17 +25,21 @@ bench-quadrant:
 	    --out build/signoff/ecc_quadrant.bench
 
 # Continuous integration
+# Three chains side by side: the quadrant's bench, the tile's bench and the reset check, and the
+# steps that build the tile's placement and the quadrant's netlist one after another.
 ci:
 	tests/run_steps.sh \
 	    "bench-quadrant=$(MAKE) bench-quadrant" \
+	    "|" \
 	    "bench-tile=$(MAKE) bench-tile" \
+	    "reset-x=$(MAKE) xprop-tile-rtl xprop-quadrant-rtl xprop-bad" \
+	    "|" \
 	    "tile-place=$(MAKE) tile-place tile-place-def tile-place-report" \
 	    "tile-place-gate=$(MAKE) tile-place-gate tile-place-gate-bad" \
 	    "check-plan=$(MAKE) check-plan" \
 	    "tile-equiv=$(MAKE) tile-equiv tile-equiv-bad" \
 	    "tile-early=$(MAKE) tile-early" \
-	    "quadrant-early=$(MAKE) quadrant-early-synth" \
-	    "reset-x=$(MAKE) xprop-tile-rtl xprop-quadrant-rtl xprop-bad"
+	    "quadrant-early=$(MAKE) quadrant-early-synth"
 
 .PHONY: bench-tile bench-quadrant ci
 
