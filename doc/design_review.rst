@@ -159,3 +159,17 @@ in full once (the run records in ``runs/``).
        the RTL.
      - Sign-off ``equiv`` and ``rtl`` on the quadrant, and the scan shift
        simulation through every chain
+   * - 14
+     - Synthesis maps the clock select to OA222 with a redundant consensus
+       term (``mclk`` or ``scan_clk``), so each clock reaches the cell on
+       two pins. Timing takes the early arc through one pin and the late arc
+       through the other, so every path from a port to a register of that
+       clock loses the difference from its hold: 55 against 91 ps at SS in
+       ``shift`` mode, and 24 against 32 ps in ``func`` mode.
+     - Minor
+     - The floorplan rebuilds the mux as OA22 on its two select terms
+       (``flow/ecc_quadrant/clock_mux.tcl``), so each clock enters it once.
+       The consensus term is redundant, so the function is unchanged, and
+       the RTL is not touched.
+     - Sign-off ``slack`` in both modes at every corner, and ``equiv`` and
+       ``rtl`` on the quadrant

@@ -619,7 +619,10 @@ cells and nets.
 
 ``mclk`` enters at the middle of the north edge, over the central channel
 between tiles 3 and 4. The clock mux sits at the root, and ``scan_clk`` comes
-to it up the central channel from the south edge. The top's tree runs along
+to it up the central channel from the south edge. In the layout the mux is one
+OA22 cell on which each clock has one pin: synthesis adds a redundant
+consensus term, which would put each clock on two pins and let timing take
+its early and late arcs from different pins, and the floorplan takes it out. The top's tree runs along
 the north strip to the tiles' ``clk`` pins and the PHY registers, and down
 the channels to the south strip. It is balanced against the tile's insertion
 delay from the tile's timing views, so the top's port registers and the
