@@ -164,8 +164,8 @@ in full once (the run records in ``runs/``).
        term (``mclk`` or ``scan_clk``), so each clock reaches the cell on
        two pins. Timing takes the early arc through one pin and the late arc
        through the other, so every path from a port to a register of that
-       clock loses the difference from its hold: 55 against 91 ps at SS in
-       ``shift`` mode, and 24 against 32 ps in ``func`` mode.
+       clock loses the difference from its hold: 55 against 91 ps at FF in
+       ``shift`` mode, and 24 against 32 ps in ``func`` mode (run 12).
      - Minor
      - The floorplan rebuilds the mux as OA22 on its two select terms
        (``flow/ecc_quadrant/clock_mux.tcl``), so each clock enters it once.

@@ -3,9 +3,9 @@
 # Synthesis maps the clock select to OA222 with a third, consensus term (mclk | scan_clk), so that each
 # clock enters the cell on two pins. Timing then takes the early arc through one pin and the late arc
 # through the other, which the cell's rising output never mixes, and every path from a port to a
-# register of that clock loses the difference from its hold slack (55 against 91 ps at SS in shift
-# mode, run 13). The term is redundant by the consensus theorem, whatever the select does, so the cell is
-# rebuilt as OA22 on the other two terms, and each clock enters it once.
+# register of that clock loses the difference from its hold slack (55 against 91 ps at FF in shift
+# mode, in run 12's tree). The term is redundant by the consensus theorem, whatever the select does,
+# so the cell is rebuilt as OA22 on the other two terms, and each clock enters it once.
 
 set block [ord::get_db_block]
 set clock_nets [list [[$block findBTerm mclk] getNet] [[$block findBTerm scan_clk] getNet]]
