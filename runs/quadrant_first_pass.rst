@@ -35,7 +35,10 @@ Run    Commit  Change                                                       Outc
 b1     (none)  The tiles' clock pins on a branch and tree of their own      Tile spread 24 ps, not 75; hold
                                                                             -24.2 ps at FF; not kept
 11     30f890d Lock-up latches in the RTL, top segment after tile 7         Signed off in full, below
-12     0f7433e V6 cut pitch in the grid's rail stacks                       Routed; not signed off
+12     0f7433e V6 cut pitch in the grid's rail stacks                       Routed; sign-off slack: hold -0.07 ps
+                                                                            at SS in shift mode (below)
+13-15  db53075 Shift-mode hold repair, scan_clk buffer kept, clock mux      Below
+               rebuilt
 ====== ======= ============================================================ ========================================
 
 Tile pins off the top's tracks (run 3)
@@ -169,5 +172,68 @@ Run 12
 Run 12 gives the grid's M2-to-M7 stacks a cut pitch of 0.078 um (commit 0f7433e). Every V6 array
 in its DEF then has its cuts 46 nm apart. The flow's figures were setup +31.1 ps at SS and hold
 +14.8 ps at SS and +7.7 ps at FF, with 50,124 cells, 2 tracks of global-route overflow and a clean
-detailed route. It has not been signed off, so run 11 stays the quadrant's signed-off layout and
-its misses stand in ``signoff/pending``.
+detailed route. Rebuilt from 7cf95cd it gave the same DEF byte for byte, and sign-off's ``slack``
+and ``electrical`` alone (``make quadrant-slack``, 4 minutes) found setup +36.0 ps and one hold
+miss, now in ``shift`` mode at SS::
+
+    fail hold/shift/SS: -6.7e-05 ns (at least 0), host_rd_ready[3] to tile[3].u_tile/host_rd_ready
+
+Shift mode and the clock mux (runs 13 to 15)
+--------------------------------------------
+
+The flow repairs only the functional constraints, and the misses of runs 7, 11 and 12 all stood in
+``shift`` mode. Two causes were found in the paths:
+
+- The functional constraints hold ``scan_clk`` at 0, so repair took its port buffer's output for a
+  constant net: run 12 had the buffer downsized to BUFx2 and a BUFx3 (``load_slew22717``) behind it,
+  which slowed the edge into the shift tree.
+- Synthesis maps the clock select ``scan_mode ? scan_clk : mclk`` to OA222 with the redundant
+  consensus term ``mclk | scan_clk``, so each clock enters the cell on two pins (``scan_clk`` on A2
+  and C1, ``mclk`` on B2 and C2). Timing takes the early arc through one pin and the late arc
+  through the other. In run 12's tree at FF the mux took 55.3 ps early and 90.7 ps late for
+  ``scan_clk``, against 24.2 and 32.0 ps for ``mclk``, and that spread comes off the hold slack of
+  every path from a port to a register. With the flow's estimates after the tree, the worst hold in
+  ``shift`` mode was -15.1 ps where ``func`` mode had +14.1 ps, on the same path
+  (``host_rd_ready[7]`` into tile 7).
+
+========= ============ ================================================== =====================================
+Run       Commit       Change                                             Outcome
+========= ============ ================================================== =====================================
+13        (none)       Hold repaired in ``shift`` mode after the          7,251 more hold cells (58,472 in all);
+                       functional repair (``HOLD_MODE_SDCS``)             flow setup +10.2 ps; not signed off
+14        (none)       Run 13 and the ``scan_clk`` buffer and its nets    Sign-off slack: setup +29.3 ps, hold
+                       kept as built                                      -1.0 ps at FF in ``shift`` mode
+                                                                          (``host_rd_ready[4]`` into tile 4)
+15        db53075      Run 14 and the clock mux rebuilt as OA22           Sign-off slack and electrical pass
+                       without its consensus term                         at every mode and corner
+========= ============ ================================================== =====================================
+
+The ``insert_buffer`` call names the buffer ``scan_clk_input`` with a number appended, so run 13's
+``set_dont_touch`` found nothing; run 14 finds the buffer from the port. The mux is rebuilt in the
+floorplan hook (``flow/ecc_quadrant/clock_mux.tcl``): the script finds the one cell that both clock
+ports reach, checks that it is an OA222 with a term of the two clocks, and puts an OA22 of the same
+threshold on the two other terms. By the consensus theorem the function is the same; sign-off's
+``equiv`` and ``rtl`` passed on run 15 (6 of 6 items each, both compared with ``scan_mode`` at 0).
+
+Run 15's flow figures:
+
+=============================== =========== =========== =====
+Figure                          Run 12      Run 15      Unit
+=============================== =========== =========== =====
+Cells                           50,124      43,247
+Buffers                         34,156      27,279
+Cell area                       5,390.2     4,941.4     um2
+Worst setup slack, SS           +31.1       +39.3       ps
+Worst hold slack, SS            +14.8       +10.0       ps
+Worst hold slack, FF            +7.7        +3.5        ps
+Shift hold before its repair    -15.5       +6.3        ps
+=============================== =========== =========== =====
+
+After the tree, ``shift`` mode's worst hold in the flow's estimate was +6.3 ps, and its repair to
+the 10 ps margin added 1,702 hold cells. Sign-off's ``slack`` and ``electrical`` on run 15
+(``make quadrant-slack``) gave setup +40.0 ps at SS and hold +5.0 ps at FF in ``func`` mode and
++3.1 ps at FF in ``shift`` mode; both pending rows of run 11 (hold in ``shift`` mode, and V6 spacing,
+fixed in run 12) were taken out. Flat timing of run 15 (``make flat-timing``, with the flow's
+extraction of the top) moved from -41.2 to -7.9 ps of setup (49 endpoints from ``host_rd_ready``
+into the tiles' return buffers) and from -2.2 to -2.7 ps of hold (68 endpoints, the PHY write
+registers to ``phy_wr_cw`` in ``shift`` mode at FF); it stays in ``signoff/pending``.

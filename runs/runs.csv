@@ -24,3 +24,8 @@ quadrant_b1,2026-12-20,4b4d616,ecc_quadrant,route,0,0,-24.2,,0,5184.9,45158,,,wo
 quadrant_run11,2026-12-20,30f890d,ecc_quadrant,route,0,0,3.7,4,0,5133.0,46739,,0.3,lock-up latches in the RTL and the top segment after tile 7; flow extraction; setup +19.2 ps at SS
 quadrant_run11,2026-12-21,30f890d,ecc_quadrant,signoff,0,0,-1.6,4,40270,5133.0,46739,,0.3,SIGNOFF FAIL: hold -1.6 ps at FF in shift mode (one endpoint); 40270 V6 spacing markers; setup +20.2 ps; IR 1.34% VDD and 1.25% VSS and levels pass in a second run; 135.7 mW
 quadrant_run12,2026-12-21,0f7433e,ecc_quadrant,route,0,0,7.7,2,0,5390.2,50124,,0.3,V6 cuts of the grid's M2-to-M7 stacks at a 0.078 um pitch (46 nm apart); flow extraction; setup +31.1 ps at SS; not signed off
+quadrant_run12,2026-12-21,7cf95cd,ecc_quadrant,signoff,0,0,-0.1,2,,5390.2,50124,,0.3,slack and electrical only: hold -0.07 ps at SS in shift mode (host_rd_ready[3] into tile 3); setup +36.0 ps; scan_clk port buffer resized and split by repair
+quadrant_run13,2026-12-21,7cf95cd,ecc_quadrant,route,0,0,5.5,,0,6114.5,58472,,0.9,working tree: hold repaired in shift mode after the functional repair (7251 more hold cells); flow setup +10.2 ps; kept and carried into run 15
+quadrant_run14,2026-12-21,7cf95cd,ecc_quadrant,signoff,0,0,-1.0,,0,6114.4,58472,,0.9,working tree: run 13 and the scan_clk buffer kept; slack and electrical only: hold -1.0 ps at FF in shift mode; setup +29.3 ps; kept and carried into run 15
+quadrant_run15,2026-12-21,db53075,ecc_quadrant,route,0,0,3.5,2,0,4941.4,43247,,0.4,clock mux rebuilt as OA22 without its consensus term; flow extraction; setup +39.3 ps at SS
+quadrant_run15,2026-12-21,db53075,ecc_quadrant,signoff,0,0,3.1,2,,4941.4,43247,,0.4,slack and electrical only: setup +40.0 ps at SS; hold +5.0 ps (func) and +3.1 ps (shift) at FF; equiv and rtl pass
