@@ -237,3 +237,31 @@ fixed in run 12) were taken out. Flat timing of run 15 (``make flat-timing``, wi
 extraction of the top) moved from -41.2 to -7.9 ps of setup (49 endpoints from ``host_rd_ready``
 into the tiles' return buffers) and from -2.2 to -2.7 ps of hold (68 endpoints, the PHY write
 registers to ``phy_wr_cw`` in ``shift`` mode at FF); it stays in ``signoff/pending``.
+
+End-to-end run on run 15
+------------------------
+
+``make signoff SIGNOFF_JOBS=12`` ran on a fresh clone of 5ef7ce7 (153.7 minutes). It rebuilt the
+tile to the same DEF, LEF and Liberty views as before, byte for byte, and the quadrant to the same
+DEF as run 15; the excerpt is ``runs/signoff_end_to_end.txt``.
+
+- The tile: SIGNOFF PASS, 26 checks, in 55 minutes.
+- The quadrant: 28 checks passed in 84 minutes, among them ``drc`` (3 of 3 items; the V6 spacing
+  of run 11 is gone), ``lvs``, ``ir`` (1.36% of drop from the bumps), ``power`` (136.4 mW),
+  ``levels``, ``slack`` (36 of 36 items: setup +40.0 ps at SS, hold +3.1 ps at FF in ``shift``
+  mode) and the four timing audits, which finished inside the patience of 6 (65 minutes). Only
+  ``record`` failed, since the figures had moved from run 11's recorded ones and five of them had
+  never been recorded::
+
+      fail listed: 5 figures are not in runs/signoff.csv (--record writes them): excepted_endpoints, exceptions, max_delays_ns, power_mw, timed_endpoints
+      fail cell_area_um2: 4941.4, recorded as 5133 (within 103)
+      fail setup_slack_ns: 0.040049, recorded as 0.02017 (within 0.0182)
+
+- Flat timing with sign-off's extraction of both levels: setup -5.7 ps at SS in ``func`` mode
+  (25 endpoints, ``host_rd_ready`` into the tiles' return buffers) and hold -3.1 ps at FF in
+  ``shift`` mode (118 endpoints, the PHY write registers to ``phy_wr_cw``); listed in
+  ``signoff/pending``. The top's tree now clocks the tiles' registers 34.2 ps later than its own on
+  average at SS and 20.0 ps apart from tile to tile (57 ps apart in run 11), and the flat
+  reference counts both.
+- Scan shift (16 of 16 chains at each level), the reset check (six netlists) and the layout
+  reports passed, each with its bad case failing.
