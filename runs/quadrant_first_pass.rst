@@ -265,3 +265,10 @@ DEF as run 15; the excerpt is ``runs/signoff_end_to_end.txt``.
   reference counts both.
 - Scan shift (16 of 16 chains at each level), the reset check (six netlists) and the layout
   reports passed, each with its bad case failing.
+
+A second full run of the quadrant on run 15, ``make quadrant-signoff SIGNOFF_FLAGS=--record
+SIGNOFF_JOBS=12`` in the working tree (the layout rebuilt from its files to the same DEF, 84
+minutes), renewed the quadrant's rows of ``runs/signoff.csv`` and gave SIGNOFF PASS (29 checks,
+``lock`` among them; ``record`` not applicable while recording). Its figures equal the end-to-end
+run's: setup +40.0 ps, hold +3.1 ps, 1.36% of IR drop, 136.4 mW, 43,247 cells. Verdict lines:
+``runs/quadrant_run15_signoff.txt``.

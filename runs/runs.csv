@@ -32,3 +32,4 @@ quadrant_run15,2026-12-21,db53075,ecc_quadrant,signoff,0,0,3.1,2,,4941.4,43247,,
 quadrant_x1,2026-12-21,a6569ce,ecc_quadrant,route,0,0,6.5,,0,4976.1,44083,,,working tree: run 15 with the tree's -max_skew at 80 ps (the tree builder's own suggestion); tree skew 71.8 ps against 49.5; flow setup +28.1 ps against +39.3; not kept
 tile_second_pass_e2e,2026-12-21,5ef7ce7,ecc_tile,signoff,0,0,9.0,,0,8916.3,41334,49.4,1.9,make signoff on a fresh clone: same DEF and views as the second pass; SIGNOFF PASS
 quadrant_run15,2026-12-21,5ef7ce7,ecc_quadrant,signoff,0,0,3.1,2,0,4941.4,43247,,0.4,make signoff on a fresh clone: 28 checks pass; record fails (figures moved from run 11's and five never recorded); IR 1.36%; 136.4 mW; flat timing -5.7 ps setup and -3.1 ps hold
+quadrant_run15,2026-12-21,a6569ce,ecc_quadrant,signoff,0,0,3.1,2,0,4941.4,43247,,0.4,full run with --record on the same layout: SIGNOFF PASS (29 checks); figures as in the make signoff run

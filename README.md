@@ -11,54 +11,56 @@ and keeps each tile's error counts and first failing address. The tile
 
 ![Routed tile, with the TSV keep-out at its northeast corner](runs/ecc_tile_route.png)
 
-**Status: the tile is signed off; the quadrant is not.** Both levels are
-routed to GDS from committed files and have had a full sign-off run in both
-modes at every corner. The tile's run gave SIGNOFF PASS. The quadrant's run
-failed on one hold endpoint in shift mode (1.6 ps) and on V6 cut spacing in
-its grid. Its power, IR drop and levels checks, which could not run beside
-the tile's run, passed when run again, and so did its four timing audits
-(`sdc`, `exceptions`, `clocks`, `constrained`), which had timed out after an
-hour in the full run and took 66 minutes. The RTL is frozen (see below).
-The figures below come from the runs in `runs/runs.csv`: the tile's second pass on commit 6e5cb71 (its sign-off
-repeated on a7b0a24's configuration), the quadrant's run 11 on commit
-30f890d, the project's own checks on the same layouts, and the testbench and
-mutant runs of the sign-off runs. Commit 0f7433e then fixed the grid's V6
-spacing; its layout (run 12) is routed but not yet signed off.
+**Status: both levels are signed off (SIGNOFF PASS).** `make signoff` rebuilt both levels from a
+fresh clone of commit 5ef7ce7 to GDS and ran the sign-off command and the project's checks (153.7
+minutes; excerpt in `runs/signoff_end_to_end.txt`). The tile's run gave SIGNOFF PASS (26 checks).
+The quadrant's run passed 28 checks, DRC, LVS, IR, power, levels and the timing audits among them,
+and failed only `record`: its figures had moved from the ones recorded for run 11 (setup +40.0 ps
+against +20.2 ps, cell area 4,941 against 5,133 um2), and five figures had never been recorded,
+since run 11's power and audits had not finished in its full run. A second full run of the quadrant
+on the same layout, with `--record`, renewed its rows of `runs/signoff.csv` and gave SIGNOFF PASS
+(29 checks, 84 minutes; `runs/quadrant_run15_signoff.txt`). Flat timing across the hierarchy, a
+project check, still misses by a few picoseconds (below). The RTL is frozen (see below).
+
+The figures below come from the end-to-end run unless a row says otherwise; the quadrant's second
+run gave the same timing, IR and power figures. The quadrant's layout is run 15 in `runs/runs.csv`.
+Commits after 5ef7ce7 change only comments, documents, records and CI's step runner, not what the
+layout is built from.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, tile | slack at least 0 | +52.0 ps | tile sign-off |
-| Hold at SS and FF, tile | slack at least 0 | +31.9 ps SS, +9.0 ps FF | tile sign-off |
-| Setup at SS, quadrant | slack at least 0 | +20.2 ps | quadrant sign-off, tiles by their views |
-| Hold at SS and FF, quadrant | slack at least 0 | func: pass at SS, TT and FF; **shift: -1.6 ps at FF on `host_rd_ready[0]`, one endpoint: missed** | quadrant sign-off, tiles by their views |
-| Flat timing across the hierarchy | slack at least 0 | **setup -41.2 ps (func, SS), hold -2.2 ps (shift, FF): missed** | `make flat-timing` on run 11 |
-| Host port budgets | 410 ps in and out | in the quadrant's SDC; `sdc` passes | quadrant sign-off, audits run again |
-| PHY port budgets | 360 ps in and out | in the quadrant's SDC; `sdc` passes | quadrant sign-off, audits run again |
+| Setup at SS, 5% OCV, tile | slack at least 0 | +52.0 ps | tile sign-off, `make signoff` |
+| Hold at SS and FF, tile | slack at least 0 | +31.9 ps SS, +9.0 ps FF | tile sign-off, `make signoff` |
+| Setup at SS, quadrant | slack at least 0 | +40.0 ps | quadrant sign-off, tiles by their views, `make signoff` |
+| Hold at SS and FF, quadrant | slack at least 0 | func +11.1 ps SS, +5.0 ps FF; shift +8.7 ps SS, +3.1 ps FF | quadrant sign-off, tiles by their views, `make signoff` |
+| Flat timing across the hierarchy | slack at least 0 | **setup -5.7 ps (func, SS, 25 endpoints), hold -3.1 ps (shift, FF, 118 endpoints): missed** | `make flat-timing` in `make signoff` |
+| Host port budgets | 410 ps in and out | in the quadrant's SDC; `sdc` passes | quadrant sign-off |
+| PHY port budgets | 360 ps in and out | in the quadrant's SDC; `sdc` passes | quadrant sign-off |
 | Read latency | at most 6 cycles | 3 | testbench `+test=workload` |
 | Throughput a tile | at least 281.6 Gb/s | 281.63 | testbench `+test=workload` |
 | Masked-write interval | at most 8 cycles | 6.49 | testbench `+test=masked`, `+test=workload` |
-| SLVT share | at most 25% a level | tile 1.9%, top 0.3% | `flow/report_cells.py` on the routed DEFs |
+| SLVT share | at most 25% a level | tile 1.9%, top 0.4% | `flow/report_cells.py` on the routed DEFs |
 | Static IR drop, tile | at most 0.5% | 0.38% VDD, 0.37% VSS | tile sign-off |
-| Static IR drop, quadrant | at most 2.0% | 1.34% VDD, 1.25% VSS, fed at the 87 bumps | quadrant sign-off |
+| Static IR drop, quadrant | at most 2.0% | 1.36% VDD, 1.26% VSS, fed at the 87 bumps | quadrant sign-off (1.36% in its figures), `flow/ir_map.py` per rail |
 | Tile utilization over core less keep-out | 52% | 49.4% (44.9% of the whole core) | `flow/report_cells.py` |
 | Tile cells | 48,000 setting (72,000 synthesized) | 32,283 synthesized, 41,334 placed | tile sign-off |
-| Top cells | 30,000 setting | 15,971 synthesized, 46,739 placed | quadrant sign-off, run 11 |
+| Top cells | 30,000 setting | 15,971 synthesized, 43,247 placed | quadrant sign-off |
 | Clock insertion and skew, tile | recorded | 233.8 to 251.8 ps at SS (17.9 ps apart), 131.2 to 146.3 ps at FF | `flow/report_clock.tcl` |
-| Clock insertion and skew, top | recorded | top registers 545.5 to 583.5 ps at SS; tiles' registers 41.7 ps later on average, 57.3 ps apart | `flow/report_clock.tcl` |
+| Clock insertion and skew, top | recorded | top registers 577.6 to 610.0 ps at SS (32.4 ps apart); tiles' registers 34.2 ps later on average, 20.0 ps apart | `flow/report_clock.tcl` |
 | Line and branch coverage | 90% | 100% and 100% | testbench, coverage check |
 | Mutants | 85% of 30, 70% of 20 control | 30 of 30, 18 of 20 (quadrant draw) | mutant check |
 | Scan shift through every chain | every chain at its length | 16 of 16 tile chains, 16 of 16 quadrant chains (8,253 to 8,262 stages) | `make scan-shift-tile scan-shift-quadrant` |
 | Control outputs known after reset | no X | pass at RTL and on the synthesized and routed netlists of both levels | `make xprop` |
-| DRC, LVS, routing | clean | tile: pass; quadrant: LVS and routing pass; **DRC: 40,270 V6 spacing markers in the grid's M2-to-M7 stacks: missed** | sign-off |
-| Power under the virus workload | recorded | tile 13.7 mW; quadrant 135.7 mW (each tile at its own run's 13.7 mW) | sign-off |
+| DRC, LVS, routing | clean | pass at both levels | sign-off |
+| Power under the virus workload | recorded | tile 13.7 mW; quadrant 136.4 mW (each tile at its own run's 13.7 mW) | sign-off |
 
 The per-rail IR maps of the virus run are `runs/ecc_tile_VDD_ir.png`,
 `runs/ecc_tile_VSS_ir.png`, `runs/ecc_quadrant_VDD_ir.png` and
-`runs/ecc_quadrant_VSS_ir.png`. The routed quadrant is drawn in
-`runs/ecc_quadrant_route.png` and, around its middle channel, in
-`runs/ecc_quadrant_route_middle.png`.
+`runs/ecc_quadrant_VSS_ir.png` (made by `flow/ir_map.py` in `make signoff`). The routed quadrant
+(run 15) is drawn in `runs/ecc_quadrant_route.png` and, around its middle channel, in
+`runs/ecc_quadrant_route_middle.png` (made by `flow/quadrant_picture.tcl`).
 
 ## What is closed and what is open
 
@@ -72,42 +74,37 @@ Closed:
   failing test, recorded in `runs/`.
 - The tile: floorplan, grid, scan, clock tree, repair, routing, GDS, LEF
   abstract and one timing view per corner, each written in a session of its
-  own, and SIGNOFF PASS (`runs/tile_second_pass.rst`).
+  own, and SIGNOFF PASS (`runs/tile_second_pass.rst`, and again in `make signoff`).
 - The quadrant: scan through the tiles and the top's segment with lock-up
-  latches in the RTL, the clock tree balanced against the tiles' insertion delay,
-  routing on M2 to M7, the grid fed from the bump array, GDS and a full
-  sign-off run (`runs/quadrant_first_pass.rst`).
+  latches in the RTL, the clock mux without its consensus term, the clock tree
+  balanced against the tiles' insertion delay, hold repaired in both modes,
+  routing on M2 to M7, the grid fed from the bump array, GDS, and SIGNOFF PASS
+  on run 15 (`runs/quadrant_first_pass.rst`).
+- `make signoff` from a clean checkout, end to end (`runs/signoff_end_to_end.txt`).
 - The project's own checks: flat timing, scan shift simulation, the
   four-state reset check, SLVT share, utilization, clock insertion and skew,
   and the IR maps, each seen to fail on a bad input.
+- CI: 9 steps in three chains side by side, 18.5 minutes on a fresh clone with an
+  empty HOME, run beside a sign-off run.
 
 Open. The misses that a check measured stand in `signoff/pending` with their
 figures and causes:
-- Quadrant hold in shift mode at FF (`ecc_quadrant:slack:hold/shift/FF`):
-  -1.6 ps from `host_rd_ready[0]` into tile 0. The tile's view asks for
-  68.8 ps of hold there, and the top's tree clocks the tiles' registers 23 to
-  42 ps later on average than its own, 57 ps apart from tile to tile. The next
-  step is a hold fix on the routed top, or a closer balance of the tiles'
-  clock pins (`runs/quadrant_first_pass.rst`).
-- Quadrant DRC (`ecc_quadrant:drc:rule/V6.S.1-2-3`): 40,270 V6 spacing
-  markers in the grid's M2-to-M7 stacks. Fixed in commit 0f7433e and not yet
-  signed off.
-- Flat timing of the quadrant (`flat-timing`): setup -41.2 ps at SS on host
-  inputs into the tiles, 4,165 endpoints, and hold -2.2 ps at FF in shift
-  mode on `host_rd_ready[0]`. In flat timing the port budgets count from the
+- Flat timing of the quadrant (`flat-timing`): setup -5.7 ps at SS in func
+  mode from `host_rd_ready` into the tiles' return buffers (25 endpoints), and
+  hold -3.1 ps at FF in shift mode from the PHY write registers to
+  `phy_wr_cw` (118 endpoints). In flat timing the port budgets count from the
   mean arrival over the tiles' registers too, which the top's tree leaves
-  about 40 ps later than its own. Inside the tiles flat timing agrees with
-  the tile alone (setup +51.7 against +52.0 ps, hold +9.0 ps at FF).
+  34 ps later than its own at SS, so every port's window moves against the
+  top's registers. Inside the tiles flat timing agrees with the tile alone.
 
-Not yet run, or not yet met:
-- `make signoff` has not been run end to end. Its steps ran one by one from
-  committed files, and a rebuild of the tile gave the same layout.
-- CI took 34 minutes on a fresh clone with an empty HOME (9 steps, all
-  passed), against an aim of 20.
+Not yet run:
+- `make signoff` has not run again since the quadrant's figures were recorded, so no end-to-end
+  run has yet shown the quadrant's `record` check passing against the renewed rows.
 
 ## Building and checking
 
-The test command is `make ci`, which `.ci/run` calls. It runs, and counts:
+The test command is `make ci`, which `.ci/run` calls. It runs these steps in three chains side
+by side (`tests/run_steps.sh`), and counts them:
 
 - the sign-off command's function checks (lock, design, bench, coverage,
   mutants) at both levels;
@@ -127,10 +124,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs, and counts:
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
 sign-off command on the tile and then on the quadrant, and runs flat timing,
 the scan shift simulation, the four-state reset check and the layout
-reports with their bad cases. It runs outside CI and should take about four
-hours. It has not yet been run end to end: the runs above ran its steps one
-by one from committed files, and a rebuild of the tile gave the same DEF,
-LEF and Liberty views byte for byte. The stage targets of each level (`tile-*`, `quadrant-*`), and the tools
+reports with their bad cases. It runs outside CI; on a fresh clone of 5ef7ce7
+with `SIGNOFF_JOBS=12` it took 153.7 minutes. The stage targets of each level (`tile-*`, `quadrant-*`), and the tools
 that run each step, are listed in `tools/README.rst`. Build products go to
 `build/`, which may be a link to a cache folder and is never committed.
 
