@@ -84,8 +84,8 @@ Closed:
 - The project's own checks: flat timing, scan shift simulation, the
   four-state reset check, SLVT share, utilization, clock insertion and skew,
   and the IR maps, each seen to fail on a bad input.
-- CI: 9 steps in three chains side by side, 18.5 minutes on a fresh clone with an
-  empty HOME, run beside a sign-off run.
+- CI: 9 steps in three chains side by side, all passing in 14.0 minutes on a fresh
+  clone of 8e1d440 with an empty HOME (18.5 minutes on 9be6ab9 beside a sign-off run).
 
 Open. The misses that a check measured stand in `signoff/pending` with their
 figures and causes:
