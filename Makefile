@@ -51,6 +51,69 @@ check-plan: tile-place-check
 
 .PHONY: check-plan
 
+# Layout scripts' own outputs and their bad cases
+SCRIPT_CHECKS ?= build/script_checks
+
+# Compare the feed points of the routed top with the committed ones
+quadrant-bumps-check:
+	@echo "bumps: feed points of $(WORK_ecc_quadrant)/ecc_quadrant_final.def against signoff/ecc_quadrant_bumps.toml"
+	python3 flow/ecc_quadrant/bump_sources.py $(WORK_ecc_quadrant)/ecc_quadrant_final.def \
+	    $(SCRIPT_CHECKS)/bumps/ecc_quadrant_bumps.toml --compare signoff/ecc_quadrant_bumps.toml
+
+quadrant-bumps-bad:
+	rm -rf $(SCRIPT_CHECKS)/bumps_bad && mkdir -p $(SCRIPT_CHECKS)/bumps_bad
+	@echo "bumps: a committed file with one point moved must fail"
+	python3 flow/ecc_quadrant/bump_sources.py tests/cases/bumps/bumps.def $(SCRIPT_CHECKS)/bumps_bad/bumps.toml \
+	    --compare tests/cases/bumps/bumps_moved.toml 2>&1 | tee $(SCRIPT_CHECKS)/bumps_bad/compare.txt; \
+	    test $${PIPESTATUS[0]} -eq 1 || { echo "bumps: FAIL the moved point was not caught"; exit 1; }
+	grep -q "VSS committed point M9 (66.880, 17.500) is not in the DEF" $(SCRIPT_CHECKS)/bumps_bad/compare.txt
+	grep -q "VSS point M9 (66.880, 16.500) from the DEF is not committed" $(SCRIPT_CHECKS)/bumps_bad/compare.txt
+	grep -q "FAIL 1 of 40 feed points" $(SCRIPT_CHECKS)/bumps_bad/compare.txt
+	@echo "bumps: the bad case failed on the moved point"
+
+# Add the tile's and the quadrant's drop at 1.2 times the workload's power
+IR_TILE_REPORT ?= build/signoff/ecc_tile.full/report.json
+IR_QUADRANT_REPORT ?= build/signoff/ecc_quadrant.full/report.json
+
+ir-combined:
+	python3 flow/ir_combined.py --tile $(IR_TILE_REPORT) --quadrant $(IR_QUADRANT_REPORT)
+
+ir-combined-bad:
+	rm -rf $(SCRIPT_CHECKS)/ir_combined_bad && mkdir -p $(SCRIPT_CHECKS)/ir_combined_bad
+	@echo "ir_combined: a sum over 3% on VDD must fail with exit 1"
+	python3 flow/ir_combined.py --tile tests/cases/ir_combined/tile.json \
+	    --quadrant tests/cases/ir_combined/quadrant_over.json | tee $(SCRIPT_CHECKS)/ir_combined_bad/over.txt; \
+	    test $${PIPESTATUS[0]} -eq 1 || { echo "ir_combined: FAIL the sum over 3% did not exit 1"; exit 1; }
+	grep -q "^VDD .* 3.109 .* FAIL$$" $(SCRIPT_CHECKS)/ir_combined_bad/over.txt
+	grep -q "^VSS .* 1.957 .* pass$$" $(SCRIPT_CHECKS)/ir_combined_bad/over.txt
+	grep -q "ir_combined: FAIL VDD 3.109% at 1.2 times the power" $(SCRIPT_CHECKS)/ir_combined_bad/over.txt
+	@echo "ir_combined: a report without the VSS item must fail with exit 2"
+	python3 flow/ir_combined.py --tile tests/cases/ir_combined/tile.json \
+	    --quadrant tests/cases/ir_combined/quadrant_no_vss.json | tee $(SCRIPT_CHECKS)/ir_combined_bad/no_vss.txt; \
+	    test $${PIPESTATUS[0]} -eq 2 || { echo "ir_combined: FAIL the missing VSS item did not exit 2"; exit 1; }
+	grep -q "ERROR .*quadrant_no_vss.json: the ir check has no item drop/VSS" \
+	    $(SCRIPT_CHECKS)/ir_combined_bad/no_vss.txt
+	@echo "ir_combined: both bad cases failed as they should"
+
+# Write the pin order of both levels' north and south edges
+PIN_ORDER_DEFS ?= $(WORK_ecc_quadrant)/ecc_quadrant_final.def $(WORK_ecc_tile)/ecc_tile_final.def
+PIN_ORDER_DIR ?= doc/pins
+
+pin-orders:
+	python3 flow/pin_order.py $(PIN_ORDER_DEFS) --out $(PIN_ORDER_DIR)
+
+pin-orders-bad:
+	rm -rf $(SCRIPT_CHECKS)/pin_orders_bad && mkdir -p $(SCRIPT_CHECKS)/pin_orders_bad
+	@echo "pin_order: a DEF with an unplaced pin must fail"
+	python3 flow/pin_order.py tests/cases/pin_order/unplaced.def --out $(SCRIPT_CHECKS)/pin_orders_bad \
+	    | tee $(SCRIPT_CHECKS)/pin_orders_bad/unplaced.txt; \
+	    test $${PIPESTATUS[0]} -eq 1 || { echo "pin_order: FAIL the unplaced pin was not caught"; exit 1; }
+	grep -q "FAIL .*unplaced.def: pin phy_rd_cw\[1\] has no placement" $(SCRIPT_CHECKS)/pin_orders_bad/unplaced.txt
+	test ! -e $(SCRIPT_CHECKS)/pin_orders_bad/ecc_quadrant_south.csv
+	@echo "pin_order: the bad case failed on the unplaced pin"
+
+.PHONY: quadrant-bumps-check quadrant-bumps-bad ir-combined ir-combined-bad pin-orders pin-orders-bad
+
 # Early sign-off of the quadrant on its synthesized netlist
 quadrant-early-synth: $(QUADRANT_SYNTH)/ecc_quadrant.v
 	signoff run signoff/ecc_quadrant.toml -D tile=$(TILE_VIEWS) -j $(SIGNOFF_CORES) --early $< \
