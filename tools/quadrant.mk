@@ -20,9 +20,9 @@ $(eval $(call level_rules,quadrant,ecc_quadrant))
     quadrant-route quadrant-final quadrant-cts-report quadrant-grt-report quadrant-final-report quadrant-slack \
     quadrant-signoff quadrant-bumps quadrant-picture quadrant-final-picture
 
-# Write the bumps as feed points for the drop analysis
-quadrant-bumps: $(WORK_ecc_quadrant)/ecc_quadrant_place.def
-	python3 flow/ecc_quadrant/bump_sources.py $< $(WORK_ecc_quadrant)/bump_sources.toml
+# Write the bumps of the routed top as feed points for the drop analysis
+quadrant-bumps: $(WORK_ecc_quadrant)/ecc_quadrant_final.def
+	python3 flow/ecc_quadrant/bump_sources.py $< signoff/ecc_quadrant_bumps.toml
 
 # Draw the placed and the routed top
 quadrant-picture: $(WORK_ecc_quadrant)/ecc_quadrant_place.def
