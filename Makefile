@@ -43,11 +43,20 @@ ci:
 
 .PHONY: bench-tile bench-quadrant ci
 
-# Floorplan and scan targets, and a bad case that must fail
+# Floorplan and scan targets, and bad cases that must fail
+# The routed tile is held to 51% to 53% utilization. Its placement comes before the clock tree and
+# repair, which added 5.5% to the placed area at this outline (8,485 to 8,948 um2), so the placed
+# stage is held to that band less the growth.
+PLACE_BAND_ecc_tile = 48.3 50.3
+
 check-plan: tile-place-check
 	python3 flow/check_plan.py --def tests/cases/check_plan/pin_wrong_side.def \
 	    --chains tests/cases/check_plan/chains.tsv --config flow/ecc_tile/config.mk; \
 	    test $$? -eq 1
+	python3 flow/check_plan.py --def tests/cases/check_plan/utilization_low.def \
+	    --chains tests/cases/check_plan/chains.tsv --config flow/ecc_tile/config.mk \
+	    | tee $(WORK_ecc_tile)/check_plan_bad.txt; test $${PIPESTATUS[0]} -eq 1
+	grep -q "^FAIL utilization: 50.6% of the core less the keep-out" $(WORK_ecc_tile)/check_plan_bad.txt
 
 .PHONY: check-plan
 
@@ -125,7 +134,7 @@ quadrant-early-synth: $(QUADRANT_SYNTH)/ecc_quadrant.v
 # The tile's sign-off must pass before the quadrant's, whose levels check reads it.
 signoff:
 	tests/run_steps.sh \
-	    "tile-layout=$(MAKE) tile-final tile-views tile-final-report" \
+	    "tile-layout=$(MAKE) tile-final tile-views tile-final-report tile-final-check" \
 	    "tile-signoff=$(MAKE) tile-signoff" \
 	    "quadrant-layout=$(MAKE) quadrant-final quadrant-final-report" \
 	    "quadrant-signoff=$(MAKE) quadrant-signoff" \

@@ -7,10 +7,9 @@ import os
 import re
 import sys
 
-# The tolerance covers the stage: a placed tile sits a few points under the target, which the
-# clock tree and timing repair then fill.
-UTILIZATION_TARGET = 52.0
-UTILIZATION_TOLERANCE = 6.0
+# The routed tile is held to 51% to 53% of the core less the keep-out, which leaves its cells about 200 um2
+# of growth inside the die goal. An earlier stage names its own band.
+UTILIZATION_BAND = (51.0, 53.0)
 KEEP_OUT_SHARE = 0.30
 CHAIN_COUNT = 16
 METAL_LAYERS = [f"M{n}" for n in range(1, 10)]
@@ -163,7 +162,7 @@ def check_keep_out(layout, report):
     return core, keep
 
 
-def check_utilization(layout, core, keep, report):
+def check_utilization(layout, core, keep, band, report):
     area = 0.0
     for master, box in layout["cells"].values():
         if master.startswith(("FILLER", "DECAP")) or box is None:
@@ -174,10 +173,10 @@ def check_utilization(layout, core, keep, report):
     if keep:
         free -= max(0.0, min(core[2], keep[2]) - keep[0]) * max(0.0, min(core[3], keep[3]) - keep[1])
     utilization = 100 * area / free
-    report.check("utilization", abs(utilization - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE,
+    low, high = band
+    report.check("utilization", low <= utilization <= high,
                  f"{utilization:.1f}% of the core less the keep-out ({area:.1f} of {free:.1f} um2; "
-                 f"{100 * area / core_area:.1f}% of the whole core), target {UTILIZATION_TARGET:.0f} "
-                 f"+- {UTILIZATION_TOLERANCE:.0f}")
+                 f"{100 * area / core_area:.1f}% of the whole core), band {low:g}% to {high:g}%")
 
 
 def edge_of(layout, location):
@@ -324,6 +323,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF")
     parser.add_argument("--chains", required=True, help="chain order written by the stitch step")
     parser.add_argument("--config", required=True, help="the flow's config.mk")
+    parser.add_argument("--band", nargs=2, type=float, default=UTILIZATION_BAND, metavar=("LOW", "HIGH"),
+                        help="utilization band in percent (default: the routed tile's)")
     parser.add_argument("--lef", nargs="*", help="cell LEF files (default: the platform's three thresholds)")
     args = parser.parse_args()
 
@@ -336,7 +337,7 @@ def main():
         settings = read_make_settings(args.config)
         report = Report()
         core, keep = check_keep_out(layout, report)
-        check_utilization(layout, core, keep, report)
+        check_utilization(layout, core, keep, args.band, report)
         check_pins(layout, keep, report)
         check_chains(layout, args.chains, report)
         check_layers(layout, settings, report)

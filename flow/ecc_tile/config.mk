@@ -17,6 +17,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFF* DHL* DLL* CKINVDC*
 
 # Floorplan
+# The core is sized from the placed cell area of the routed tile at RTL freeze (tile second pass), taps
+# included and fill and decap left out. It gives a die of 170.64 by 114.48 um, and the placed tile is held
+# to 51% to 53% of the core less the keep-out.
+export TILE_PLACED_AREA = 8916.3
 export PRE_FLOORPLAN_TCL = flow/ecc_tile/core_size.tcl
 export FOOTPRINT_TCL = flow/ecc_tile/floorplan.tcl
 export POST_FLOORPLAN_TCL = flow/scan_swap.tcl

@@ -1,10 +1,10 @@
-# Tile outline from the netlist
+# Tile outline from the measured placed area
 
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-# Sum the synthesized cell area and count the flip-flops
+# Count the synthesized cells and flip-flops for the log
 set cell_area 0.0
 set flops 0
 foreach inst [$block getInsts] {
@@ -15,12 +15,8 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Add the scan swap and the growth that the clock tree and repair bring
-set plain [$db findMaster DFFHQNx1_ASAP7_75t_R]
-set scan [$db findMaster SDFHx1_ASAP7_75t_R]
-set swap_area [expr {double([$scan getWidth] - [$plain getWidth]) * [$scan getHeight] / $dbu / $dbu}]
-set growth 0.16
-set placed_area [expr {($cell_area + $flops * $swap_area) * (1 + $growth)}]
+# Size from the placed cell area that the routed tile measured, taps in and fill and decap out
+set placed_area $::env(TILE_PLACED_AREA)
 
 # Size a 3:2 core for 52% over the core less the northeast keep-out of 30% by 30%
 set utilization 0.52
@@ -38,7 +34,8 @@ if {$site eq "NULL"} {
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set core_height [expr {2 * $row_height * ceil(sqrt($core_area / 1.5) / (2 * $row_height))}]
-set core_width [expr {$site_width * ceil(1.5 * $core_height / $site_width)}]
+# Round the width with a small allowance, since 1.5 times a row pair can be a whole number of sites
+set core_width [expr {$site_width * ceil(1.5 * $core_height / $site_width - 1e-6)}]
 
 # Leave four rows of margin for the pins and end caps
 set margin [expr {4 * $row_height}]
@@ -47,7 +44,6 @@ set die_height [expr {$core_height + 2 * $margin}]
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 
-puts [format "core size: %d cells, %d flip-flops, %.1f um2 synthesized, %.1f um2 after scan" \
-    [llength [$block getInsts]] $flops $cell_area [expr {$cell_area + $flops * $swap_area}]]
-puts [format "core size: %.1f um2 placed with %.0f%% growth, core %.3f x %.3f um, die %.3f x %.3f um" \
-    $placed_area [expr {100 * $growth}] $core_width $core_height $die_width $die_height]
+puts [format "core size: %d cells, %d flip-flops, %.1f um2 synthesized" [llength [$block getInsts]] $flops $cell_area]
+puts [format "core size: %.1f um2 placed, core %.3f x %.3f um, die %.3f x %.3f um (%.1f um2)" \
+    $placed_area $core_width $core_height $die_width $die_height [expr {$die_width * $die_height}]]
