@@ -184,7 +184,8 @@ $(1)-place-report: $$(WORK_$(2))/results/asap7/$(2)/base/3_place.odb
 
 $(1)-place-check: $$(WORK_$(2))/$(2)_place.def
 	python3 flow/check_plan.py --def $$(WORK_$(2))/$(2)_place.def \
-	    --chains $$(WORK_$(2))/results/asap7/$(2)/base/scan_chains.tsv --config flow/$(2)/config.mk
+	    --chains $$(WORK_$(2))/results/asap7/$(2)/base/scan_chains.tsv --config flow/$(2)/config.mk \
+	    $$(if $$(PLACE_BAND_$(2)),--band $$(PLACE_BAND_$(2)))
 
 $(1)-place-image: $$(WORK_$(2))/$(2)_place.def
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$$(WORK_$(2))/$(2)_place.def LAYOUT_IMAGE=runs/$(2)_place.png \
