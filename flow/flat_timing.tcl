@@ -156,11 +156,69 @@ if {$judged > $limit} {
     fail "$judged drivers with loads lack parasitics (limit $limit); check the SPEF files and the instance paths given to read_spef"
 }
 
-# Read the constraints with the clocks propagated
-# The port budgets in the SDC count from the mean clock arrival, which needs the tree marked built.
+# Read the constraints ahead of their port budgets, with the clocks propagated
+# The port budgets count from the mean clock arrival at the top's own registers. In the quadrant's own
+# timing the tiles are hardened blocks, which that mean leaves out; flat, every tile register would count
+# too, so the reference is found here among the top's registers instead.
+set file [open $sdc]
+set text [read $file]
+close $file
+set budgets [string first "source /opt/signoff/sdc.tcl" $text]
+set references [regexp -all -inline {\[at_mean_arrival (\w+)\]} $text]
+if {$budgets < 0 || [llength $references] == 0} {
+    fail "$sdc has no port budgets counted by at_mean_arrival"
+}
+set reference_clock [lindex $references 1]
+foreach {call clock} $references {
+    if {$clock ne $reference_clock} {
+        fail "$sdc counts budgets from both $reference_clock and $clock"
+    }
+}
+set build $::env(FLAT_WORK)
+set head_sdc [file join $build $::env(FLAT_MODE)_$::env(FLAT_CORNER)_clocks.sdc]
+set file [open $head_sdc w]
+puts -nonewline $file [string range $text 0 [expr {$budgets - 1}]]
+close $file
+puts "flat_timing: reading the clocks of $sdc"
+read_sdc $head_sdc
+set_propagated_clock [all_clocks]
+
+# Pick the top register nearest the mean of the top's registers, midway between early and late
+set arrivals {}
+foreach pin [all_registers -clock_pins -rise_clock $reference_clock -edge_triggered] {
+    set name [get_full_name $pin]
+    set inside 0
+    foreach tile $tiles {
+        if {[string first $tile/ [string map {\\ {}} $name]] == 0} {
+            set inside 1
+            break
+        }
+    }
+    if {$inside} continue
+    with_output_to_variable report { report_arrival -digits 3 $pin }
+    if {![regexp "\\($reference_clock \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $report -> early late]} {
+        fail "no rising $reference_clock arrival at $name"
+    }
+    dict set arrivals $name [expr {($early + $late) / 2.0}]
+}
+if {![dict size $arrivals]} {
+    fail "no top register is clocked by $reference_clock"
+}
+set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+set ranked [lsort -real -index 0 [lmap {name time} $arrivals { list [expr {abs($time - $mean)}] $name }]]
+set reference [lindex $ranked 0 1]
+puts [format "flat_timing: reference %s at %.1f ps, mean of %d top registers %.1f ps" $reference \
+    [dict get $arrivals $reference] [dict size $arrivals] $mean]
+
+# Read the whole constraints with that register as the budgets' reference
+set budget_sdc [file join $build $::env(FLAT_MODE)_$::env(FLAT_CORNER)_budgets.sdc]
+set file [open $budget_sdc w]
+puts -nonewline $file [string map [list "\[at_mean_arrival $reference_clock\]" \
+    "\[list -clock $reference_clock -reference_pin \[get_pins {$reference}\]\]"] $text]
+close $file
 set ::clock_tree_built 1
-puts "flat_timing: reading $sdc"
-read_sdc $sdc
+puts "flat_timing: reading $sdc with its budgets counted from $reference"
+read_sdc $budget_sdc
 set_propagated_clock [all_clocks]
 
 # Group the paths by where they start and end

@@ -173,4 +173,13 @@ foreach check {setup hold} {
     }
     puts [format "report_clock_skew %s: %.1f ps" $check $skew]
 }
+# Report the clock network's power at the clock's own toggle rate, and the level's total at the
+# timer's default activity on data nets
+with_output_to_variable text {report_power -digits 6}
+if {![regexp {\nClock\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $text -> internal switching leakage clock_total]
+    || ![regexp {\nTotal\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $text -> - - - total]} {
+    error "report_clock: no Clock and Total rows in report_power"
+}
+puts [format "clock power: %.2f mW of %.2f mW in all, default activity on data nets" \
+    [expr {$clock_total * 1e3}] [expr {$total * 1e3}]]
 puts "report_clock: done"
