@@ -36,7 +36,7 @@ define flat_session
 echo "flat-timing: $(1) $(2)"; \
 libs="$(call flat_libs,$(3))"; \
 ( set -o pipefail; \
-  FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$$libs" FLAT_SDC=constraints/ecc_quadrant_$(1).sdc \
+  FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_WORK=$(FLAT_BUILD) FLAT_LIBS="$$libs" FLAT_SDC=constraints/ecc_quadrant_$(1).sdc \
   FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) \
   FLAT_TILE_SPEF=$(FLAT_TILE_SPEF_$(2)) \
   FLAT_TOP_SPEF=$(if $(filter 1,$(FLAT_NO_TOP_SPEF)),,$(FLAT_TOP_SPEF_$(2))) FLAT_NO_TOP_SPEF=$(FLAT_NO_TOP_SPEF) \

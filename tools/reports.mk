@@ -48,7 +48,7 @@ for corner in slow fast; do \
              echo "reports: FAIL $(1) clock report at $$corner"; exit 1; }; \
     grep -q "^report_clock: done" $(REPORTS)/$(1)/clock_$$corner.txt \
         || { echo "reports: FAIL $(1) clock report at $$corner did not finish"; exit 1; }; \
-    grep -E "^(report_clock: [^d]|register|macro|balance|all registers|report_clock_skew)" \
+    grep -E "^(report_clock: [^d]|register|macro|balance|all registers|report_clock_skew|clock power)" \
         $(REPORTS)/$(1)/clock_$$corner.txt; \
 done
 endef
