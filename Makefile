@@ -11,6 +11,7 @@ include tools/xprop.mk
 include tools/scan_sim.mk
 include tools/flat.mk
 include tools/reports.mk
+include tools/views.mk
 -include model/model.mk
 
 # Function checks by level
