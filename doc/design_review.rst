@@ -6,7 +6,12 @@ it. Every finding below was fixed in the plan, or has its reason for no
 change, and names the test or run that shows the fix. Rows 1 to 8 come from
 the review of the plan, rows 9 to 11 from a second review of the plan that
 worked further cases through it, row 12 from the cycle-by-cycle count of the merge loop in the
-specification, and row 13 from the quadrant's first sign-off run.
+specification, row 13 from the quadrant's first sign-off run, and row 14 from
+the quadrant's shift-mode hold misses. Rows 15 and 16 come from the review of
+the plan's change at RTL freeze (the designed clock trunk and the 52% outline),
+and rows 17 to 23 from a review of the trunk's proposal by one reviewer who was
+given only the requirements, the specification's clock section and the
+proposal.
 
 The eleven testbench runs pass on the RTL, and so do the self-tests of the
 reference models (``model/ecc_code.py``, ``model/ecc_stream.py``) and the
@@ -173,3 +178,85 @@ in full once (the run records in ``runs/``).
        the RTL is not touched.
      - Sign-off ``slack`` in both modes at every corner, and ``equiv`` and
        ``rtl`` on the quadrant
+   * - 15
+     - A balanced trunk does not fix the flat setup miss on
+       ``host_rd_ready``. With the registers balanced at latency L, slack is
+       472 - 0.05 L - D ps, where D (data and setup) is about 448 ps, so the
+       path passes only below L of about 480 ps. Balancing also takes away the
+       tiles' 34 ps lag, which helped setup from the top's PHY input registers
+       into the tiles and hold from the tiles into the PHY write registers.
+     - Serious
+     - The return buffer's next count is chosen between values formed ahead
+       of ``host_rd_ready``, which drives only the final select. The port
+       budgets count from the top's own registers in the quadrant's timing
+       and in flat timing alike (specification, Clocking).
+     - Flat timing by path class before and after (run record of the trunk),
+       and the bench, coverage, mutants and equivalence after the RTL change
+   * - 16
+     - The tile's die goal of 19,550 um2 is 9 um2 above the outline for 52%
+       at the cell area of RTL freeze, so exactly 52% leaves no room for any
+       growth of the placed cells.
+     - Minor
+     - The routed tile is held to 51% to 53% of the core less the keep-out,
+       about 200 um2 of growth inside the goal. The goal stays.
+     - ``flow/check_plan.py`` on the routed tile in ``make signoff``, and its
+       case at 50.6% that fails in ``make check-plan``
+   * - 17
+     - A delay added on a tile's clock stub to set the offset between the
+       tiles and the top moves every tile port register away from the mean
+       that the port budgets count from, which the tile's budgets do not
+       allow.
+     - Serious
+     - No stub delay. The tile's ``clk`` pin hangs straight on its tap, and
+       the top's registers are delayed instead, by buffers at the head of
+       each bank's tree, until their mean meets the tiles' registers.
+     - Clock report of the routed quadrant at SS and FF (balance line), and
+       sign-off ``slack``
+   * - 18
+     - One balance at one corner cannot hold 10 ps at both SS and FF if the
+       top's delay and the tile's own tree scale differently (the tile's tree
+       goes from about 225 to 135 ps).
+     - Serious
+     - The bank delay is built of the same low-threshold buffers as the
+       tile's own tree, and the balance is measured at both corners after
+       routing.
+     - Clock report of the routed quadrant at SS and FF, and flat hold at FF
+       and SS
+   * - 19
+     - The proposal's setup figure for ``host_rd_ready`` left out the 34 ps
+       that the late tiles gave that path.
+     - Serious
+     - The RTL change of row 15 takes the adder chain off the path. Flat
+       timing is the judge.
+     - Flat timing on the host inputs at SS and FF
+   * - 20
+     - Sinks assigned by position could be left with no tap, and registers
+       on different taps share only the root.
+     - Serious
+     - Every position maps to a tap (each tile's span with half a channel on
+       either side, the ends included), and the script stops if the mux's net
+       keeps any sink. Paths between taps share the trunk up to their common
+       node, as they shared the tree builder's tree before.
+     - The trunk script's counts and its check in every layout run, and
+       sign-off ``slack``
+   * - 21
+     - The way from each tap to the south strip was not designed.
+     - Minor
+     - It is left to the tree builder below each bank root. The lock-up
+       latches, which sit in the channels, were found 155 ps short at SS on
+       the banks' delayed clock, and got roots of their own in the middle of
+       their latches, fed from the tap.
+     - Clock report (register spread), sign-off ``slack`` and ``electrical``
+   * - 22
+     - A root at the middle of the row would stand 17 um off the centroid
+       of the ``clk`` pins, which sit at 40% of each tile's width.
+     - Minor
+     - The root stands at the midpoint of the pins, as built.
+     - Clock report: the tiles' ``clk`` pins within 2.5 ps of each other
+   * - 23
+     - The proposal's expected figures gave no common-path credit and no
+       figure for hold cells.
+     - Minor
+     - The run record gives figures by path class, corner and mode, before
+       and after.
+     - Run record of the trunk

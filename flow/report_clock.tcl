@@ -19,12 +19,22 @@ foreach lib $macro_libs {
 
 # Load the routed layout and its extracted wires
 read_db $::env(CLOCK_DB)
-read_spef $::env(CLOCK_SPEF)
+if {$::env(CLOCK_SPEF) ne ""} {
+    read_spef $::env(CLOCK_SPEF)
+} else {
+    # Estimate the wires from placement, as the flow does before routing
+    source $platform/setRC.tcl
+    source [file join [file dirname [info script]] clock_wires.tcl]
+    puts "report_clock: no SPEF given, wires estimated from placement"
+}
 
 # The constraints count port budgets from the clock arrival, so they must see a built tree.
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
 set_propagated_clock [all_clocks]
+if {$::env(CLOCK_SPEF) eq ""} {
+    estimate_parasitics -placement
+}
 
 # Find the one clock with a source
 set clocks [get_clocks -quiet -filter "is_virtual == 0" *]
@@ -81,44 +91,7 @@ puts "arrivals of the rising edge from the clock port, early and late with the c
 set register_mean [spread "register arrival, late" $late]
 spread "register arrival, early" $early
 
-# Read a macro view's clock tree delay table at a slew
-proc tree_delay {text cell pin kind slew} {
-    set at [string first "cell (\"$cell\")" $text]
-    if {$at < 0} {
-        set at [string first "cell ($cell)" $text]
-    }
-    if {$at < 0} {
-        error "report_clock: no cell $cell in the macro views"
-    }
-    set at [string first "pin(\"$pin\")" $text $at]
-    if {$at < 0} {
-        error "report_clock: no pin $pin of $cell in the macro views"
-    }
-    set end [string first "\n    pin(" $text [expr {$at + 1}]]
-    set group [string range $text $at $end]
-    set pattern [format {timing_type : %s_clock_tree_path;\s+cell_rise\((\w+)\) \{\s+values\("([^"]+)"\)} $kind]
-    if {![regexp $pattern $group -> template values]} {
-        error "report_clock: no ${kind}_clock_tree_path table on $cell/$pin"
-    }
-    set pattern [format {lu_table_template\(%s\) \{[^\}]*?index_1\("([^"]+)"\)} $template]
-    if {![regexp $pattern $text -> index]} {
-        error "report_clock: no index for template $template"
-    }
-    set index [split $index ,]
-    set values [split $values ,]
-    if {[llength $index] != [llength $values]} {
-        error "report_clock: table $template of $cell/$pin has [llength $values] values for [llength $index] slews"
-    }
-
-    # Interpolate between the nearest slews, and extrapolate past the ends
-    set last [expr {[llength $index] - 2}]
-    for {set i 0} {$i < $last && $slew > [lindex $index [expr {$i + 1}]]} {incr i} {}
-    set x0 [lindex $index $i]
-    set x1 [lindex $index [expr {$i + 1}]]
-    set y0 [lindex $values $i]
-    set y1 [lindex $values [expr {$i + 1}]]
-    expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}
-}
+source [file join [file dirname [info script]] clock_insertion.tcl]
 
 # Add each macro's own insertion, from its view, to the arrival at its clock pin
 set macro_early {}

@@ -45,7 +45,8 @@ if {![info exists consensus] || [llength $select_terms] != 2} {
 set output [[$mux findITerm Y] getNet]
 
 # Rebuild it under its own name
-set master [[ord::get_db] findMaster [regsub {^OA222x2_} [[$mux getMaster] getName] OA22x2_]]
+# Take the low threshold of the tree's own cells, since the mux's delay counts into every register's latency
+set master [[ord::get_db] findMaster OA22x2_ASAP7_75t_L]
 odb::dbInst_destroy $mux
 set select [odb::dbInst_create $block $master $name]
 foreach term {A B} nets $select_terms {

@@ -53,6 +53,9 @@ export POST_PDN_TCL = $(QUADRANT_FLOW)/bumps.tcl
 # The placement hook makes the port buffers and fences them with their strips. The flow's own
 # timing-driven step would remove them again, so it is off and the placer gets the option itself.
 export DONT_BUFFER_PORTS = 1
+
+# The clock ports' buffers and every cell of the clock trunk
+export CLOCK_TRUNK_CELL = BUFx24_ASAP7_75t_L
 export PRE_GLOBAL_PLACE_TCL = $(QUADRANT_FLOW)/place.tcl
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -63,18 +66,29 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Clock tree
-# The tree is balanced against the tiles' own insertion delay, which their timing views give.
-export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_wires.tcl
+# The trunk script builds a balanced tree of fixed buffers along the north strip, from the clock mux to a
+# tap above each tile's clk pin, with repeaters at most a segment apart. Each tap drives its tile's clk pin,
+# a bank root for the top's registers of that tile, and a root for the lock-up latches after the tile. The
+# tree builder makes only the trees below those roots, and the balance step then delays each bank until
+# its registers' mean arrival meets the tile's registers, from the tile's own insertion in its timing view.
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_trunk.tcl
+export CLOCK_TRUNK_SEGMENT = 185
+export CLOCK_TRUNK_LAYERS = M6-M7
 export CTS_ARGS = -repair_clock_nets -max_skew 30 \
-    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -clk_nets {clock_bank_0_out clock_bank_1_out clock_bank_2_out clock_bank_3_out clock_bank_4_out \
+    clock_bank_5_out clock_bank_6_out clock_bank_7_out clock_latch_0_out clock_latch_1_out clock_latch_2_out \
+    clock_latch_3_out clock_latch_4_out clock_latch_5_out clock_latch_6_out clock_latch_7_out}
+export CLOCK_BANK_DELAY_CELL = BUFx4_ASAP7_75t_L
+export CLOCK_BANK_DELAY_STEP = 20
 
 # Timing repair behind the tree
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_repair.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/clock_balance.tcl
 export FUNCTIONAL_SDC = $(PROJECT_DIR)/constraints/ecc_quadrant_func.sdc
 export HOLD_SLACK_MARGIN = 10
 
-# The tree reaches the ends of the row at over 600 ps, and 5% derates early and late then take about 60 ps
+# The registers sit about 600 ps down the tree at SS, and 5% derates early and late then take about 60 ps
 # from hold at every port register, whose budget counts from the mean arrival with no minimum delay. The
 # delay cells, which the platform bars, pad those paths in fewer cells than buffers, and the cap on hold
 # buffers is raised, since the first repair stopped at the default 20% with 4,826 ends still short.

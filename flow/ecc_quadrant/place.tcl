@@ -6,9 +6,10 @@ set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 buffer_ports
 
-# Buffer the clock and reset inputs by hand, which buffer_ports passes over
-foreach port {mclk scan_clk rst_n} {
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $port -buffer_name ${port}_input -net_name ${port}_buffered
+# Buffer the clock and reset inputs by hand, which buffer_ports passes over. The clocks take the
+# trunk's strong low-threshold buffer, since both enter the tree's latency at every register.
+foreach port {mclk scan_clk rst_n} cell [list $::env(CLOCK_TRUNK_CELL) $::env(CLOCK_TRUNK_CELL) BUFx4_ASAP7_75t_R] {
+    insert_buffer -buffer_cell $cell -net $port -buffer_name ${port}_input -net_name ${port}_buffered
 }
 
 # The functional constraints hold scan_clk at 0, so repair would take its input as a constant net and
