@@ -48,7 +48,7 @@ $$(WORK_$(2))/layout.sha256: $$(WORK_$(2))/synth/$(2).v FORCE
 	rm -f $$@.new
 
 $$(WORK_$(2))/cts.sha256: FORCE
-	{ sha256sum flow/clock_wires.tcl flow/cts_repair.tcl; \
+	{ sha256sum flow/clock_wires.tcl flow/cts_repair.tcl $$(CTS_INPUTS_$(2)); \
 	  sed -n '/^# Clock tree$$$$/,/^# Global route$$$$/p' flow/$(2)/config.mk | sha256sum; } > $$@.new
 	cmp -s $$@.new $$@ || mv $$@.new $$@
 	rm -f $$@.new
