@@ -102,8 +102,7 @@ most one PHY command a cycle.
    * - ``ecc_syndrome``
      - 280-bit codeword to S0, S1 and S2
    * - ``ecc_locator``
-     - The 35 match tests, the one-hot result and an uncorrectable flag,
-       which the tile leaves unused (section Read pipeline)
+     - The 35 match tests and the one-hot result
    * - ``ecc_corrector``
      - XORs S0 into the matched data byte when enabled
    * - ``ecc_merge_buffer``
@@ -241,8 +240,8 @@ enable are registered in R2 beside the codeword as the head is popped. They
 select the host output register or the merge register, the correction
 enable (always on for a masked write's read) and the report address. The
 status is formed after R2 from the OR of the match bits and the nonzero
-flag, which keeps that OR off the locator's path, so the locator's own
-uncorrectable output is unused. The report (``csr_err_*``) is registered in
+flag, which keeps that OR off the locator's path, and the locator has no
+uncorrectable output of its own. The report (``csr_err_*``) is registered in
 R3.
 
 A tracker entry is pushed at the end of the issue stage (cycle 2, counted
@@ -622,13 +621,43 @@ between tiles 3 and 4. The clock mux sits at the root, and ``scan_clk`` comes
 to it up the central channel from the south edge. In the layout the mux is one
 OA22 cell on which each clock has one pin: synthesis adds a redundant
 consensus term, which would put each clock on two pins and let timing take
-its early and late arcs from different pins, and the floorplan takes it out. The top's tree runs along
-the north strip to the tiles' ``clk`` pins and the PHY registers, and down
-the channels to the south strip. It is balanced against the tile's insertion
-delay from the tile's timing views, so the top's port registers and the
-tiles' registers see the clock at the same mean arrival. Port registers must
-stay within sign-off's skew window around that mean, so neither level may
-skew them for timing.
+its early and late arcs from different pins, and the floorplan takes it out.
+The mux and both clock port buffers are low-threshold cells, since their
+delay counts into every register's latency.
+
+The top's clock is a designed trunk (``flow/clock_trunk.tcl``). A root
+buffer beside the mux drives a one-dimensional H-tree along the lane above
+the tiles in the north strip: to the middle of each half of the row, then to
+the middle of each pair of tiles, then to a tap directly above each tile's
+``clk`` pin. The root stands at the midpoint of the eight ``clk`` pins, so
+every tap is the same wire length from it and has the same cells ahead of it.
+Repeaters stand at most 185 um apart, and every trunk cell is a BUFx24 at low
+threshold, placed by the script and fixed. The trunk's nets have a rule of
+double width and spacing, and clock nets that reach no register route on M6
+and M7 alone. Each tap drives its tile's ``clk`` pin, a bank root for the
+top's registers that serve the tile, and a root for the lock-up latches after
+the tile. The registers are taken by position: the tile's PHY register bank
+above it and its share of the south strip with the configuration and status
+registers and the reset copies. The tree builder builds only the trees below
+the bank and latch roots. Each bank's tree then gets delay buffers at its
+head (``flow/clock_balance.tcl``) until its registers' mean arrival meets the
+tile's registers, which is the arrival at the tile's ``clk`` pin plus the
+tile's own insertion delay from its timing view (about 225 ps at SS). The
+latches are not delayed: each passes a chain's bit from one tile to the next
+in half a cycle, which the banks' delay would use up. Their root stands in the
+middle of its latches in the channel. Scan shift uses the same trunk, since
+``scan_clk`` joins it at the mux.
+
+The port budgets of both levels count from the mean clock arrival at the
+level's own rising-edge registers, midway between early and late, at each
+corner. For the quadrant that is the top's registers alone, and the tiles'
+registers are left out. Sign-off's constraint helper computes it so in the
+quadrant's own timing, where the tiles are hardened blocks, and flat timing
+(``flow/flat_timing.tcl``) takes the same set and uses the top register
+nearest its mean as the reference. The trunk and the bank delay keep the
+tiles' registers close to that mean at both corners, so the tile's own
+budgets hold across the boundary. Port registers must stay within sign-off's skew
+window around the mean, so neither level may skew them for timing.
 
 
 Port budgets
@@ -651,10 +680,14 @@ output and about 40 ps of setup for an ASAP7 flip-flop at SS, and about
      - Output
      - Derivation
    * - ``host_*``
-     - 470 ps
+     - 470 ps, min -20 ps
      - 470 ps
      - The quadrant's 410 ps, plus 60 ps for the top's port buffer and the
        wire across the south strip. The tile keeps 412 ps less uncertainty.
+       The inputs' minimum of -20 ps makes the tile pad its own short paths:
+       flat timing reads hold into the tile about 10 ps worse at FF than the
+       quadrant does from the tile's views, which carry the tile's clock
+       insertion without the 5% derate.
    * - ``phy_rd_valid``, ``phy_rd_cw``
      - 150 ps
      -
@@ -692,7 +725,9 @@ Two paths need care. ``rst_n`` reaches ``host_cmd_ready``, ``host_wr_ready``
 and ``host_rd_valid`` through one AND gate, and 200 + 470 ps of budget leaves
 the tile 212 ps for that gate and its buffer. ``host_rd_ready`` loads the
 host output register and advances the return buffer, a fan-out of about 600
-that must fit in the 412 ps. At the quadrant, the ``scan_*`` ports have 2.0 ns
+that must fit in the 412 ps. The buffer's next count and its slot write
+enables are therefore formed for both outcomes ahead of it, and
+``host_rd_ready`` only selects between them. At the quadrant, the ``scan_*`` ports have 2.0 ns
 of input and output delay in ``shift`` mode, and ``rst_n`` is bounded to one
 ``mclk`` period into the first synchronizer flip-flop.
 
@@ -736,6 +771,20 @@ overlaps a keep-out whenever its centre is within 8 um of it, a window of
 bump position of every tile's span falls on its keep-out at any offset of the
 array. At about 18 mW a tile under the virus the power density is about
 0.9 W/mm², and a quadrant draws about 230 mA.
+
+In the quadrant's analysis each tile is a hardened block, and its current is
+the tile's own sign-off power under the same workload, drawn at a single node
+at the tile's centre (the dot in the middle of each tile on the quadrant's
+maps). The top's straps carry it there over the tile, so the quadrant's figure
+is the drop from the bumps to the tiles' centres and to the top's own cells.
+It does not show how the tile's current spreads over its M6 pins, which the
+tile's own analysis covers from those pins inward with each pin held at the
+supply. The combined figure adds the tile's worst drop to the quadrant's worst
+drop anywhere, so it bounds the drop at any tile cell as long as the
+quadrant's drop at the tiles' pins stays below its own worst, which the maps
+show: the quadrant's worst lies in the strips along the edges, not over the
+tiles. ``flow/ir_combined.py`` takes both figures per rail from the two
+sign-off reports, multiplies their sum by 1.2, and fails above 3%.
 
 
 What the first synthesis must confirm
