@@ -727,9 +727,13 @@ the tile 212 ps for that gate and its buffer. ``host_rd_ready`` loads the
 host output register and advances the return buffer, a fan-out of about 600
 that must fit in the 412 ps. The buffer's next count and its slot write
 enables are therefore formed for both outcomes ahead of it, and
-``host_rd_ready`` only selects between them. At the quadrant, the ``scan_*`` ports have 2.0 ns
-of input and output delay in ``shift`` mode, and ``rst_n`` is bounded to one
-``mclk`` period into the first synchronizer flip-flop.
+``host_rd_ready`` only selects between them. At the quadrant, ``scan_in``
+and ``scan_out`` have 3.0 ns of input and output delay in ``shift`` mode,
+``scan_en`` and ``scan_mode`` are held at 1 there, and ``rst_n`` is bounded to
+one ``mclk`` period into the first synchronizer flip-flop. The tile's 3.0 ns
+on ``scan_en`` leaves the quadrant 2.0 ns for the edge of ``scan_en`` ahead
+of the first shift, which the tester sets, and up to 1.0 ns for the top's
+buffer tree.
 
 
 Scan

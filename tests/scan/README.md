@@ -3,9 +3,9 @@
 The scan shift test runs the routed netlist of a level in the simulator and checks that every scan
 chain shifts at its expected length. The tile has 16 chains of SDFH flip-flops. Each flip-flop
 passes its scan input to QN, so every stage inverts, and a buffer drives each `scan_out` bit. The
-quadrant has 16 chains, each running through a segment of the top's own flip-flops, a lock-up
-latch (DLLx1, transparent while the clock is low) and then the same chain of tile 0 to tile 7 in
-turn. A lock-up latch adds no cycle.
+quadrant has 16 chains, each running through the same chain of tile 0 to tile 7 in turn, with a
+lock-up latch (DLLx1, transparent while the clock is low) after each tile, and then through a
+segment of the top's own flip-flops to `scan_out`. A lock-up latch adds no cycle.
 
 The make targets are in `tools/scan_sim.mk`. You run them from the repository's root, and the
 results go to `build/scan_sim/`.
