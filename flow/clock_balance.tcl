@@ -61,8 +61,8 @@ proc mean_late {pins} {
     expr {$total / [llength $pins]}
 }
 
-# Delay each bank until its registers' mean arrival reaches its tile's registers: the arrival at the
-# tile's clk pin and the tile's own insertion from its view. Each step puts one buffer at the head of
+# Delay each bank until its registers' mean arrival reaches its tile's registers, the arrival at the
+# tile's clk pin and the tile's own insertion from its view, plus the chosen offset. Each step puts one buffer at the head of
 # the bank's root. The first is the trunk's strong cell, which takes over the tree's top level, so that
 # each later one drives a single buffer and adds a small step. The steps stop once the gap left is under
 # half of what the last step took.
@@ -80,7 +80,8 @@ foreach tile $tiles index {0 1 2 3 4 5 6 7} {
     }
     set tile_pin [sta_pin [$tile findITerm clk]]
     set slew [get_property $tile_pin slew_max_rise]
-    set target [expr {[late_arrival $tile_pin] + [tree_delay $view_text ecc_tile clk max $slew]}]
+    set target [expr {[late_arrival $tile_pin] + [tree_delay $view_text ecc_tile clk max $slew] \
+        + $::env(CLOCK_BANK_OFFSET)}]
     set head [[$bank findITerm Y] getNet]
     set sinks [bank_sinks $head]
     set gap [expr {$target - [mean_late $sinks]}]

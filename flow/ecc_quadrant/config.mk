@@ -82,6 +82,11 @@ export CTS_ARGS = -repair_clock_nets -max_skew 30 \
 export CLOCK_BANK_DELAY_CELL = BUFx4_ASAP7_75t_L
 export CLOCK_BANK_DELAY_STEP = 20
 
+# The banks aim at the tiles' registers themselves. With the banks 11 ps later (run t7), flat timing lost
+# 12.7 ps of setup on the host inputs at SS and 3.3 ps of hold at FF, since the top's hold repair pads to
+# its own margin against the tile's views whatever the offset.
+export CLOCK_BANK_OFFSET = 0
+
 # Timing repair behind the tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/clock_balance.tcl
