@@ -38,6 +38,7 @@ ci:
 	    "tile-place=$(MAKE) tile-place tile-place-def tile-place-report" \
 	    "tile-place-gate=$(MAKE) tile-place-gate tile-place-gate-bad" \
 	    "check-plan=$(MAKE) check-plan" \
+	    "script-checks=$(MAKE) quadrant-bumps-bad ir-combined-bad pin-orders-bad" \
 	    "tile-equiv=$(MAKE) tile-equiv tile-equiv-bad" \
 	    "tile-early=$(MAKE) tile-early" \
 	    "quadrant-early=$(MAKE) quadrant-early-synth"
@@ -137,11 +138,12 @@ signoff:
 	tests/run_steps.sh \
 	    "tile-layout=$(MAKE) tile-final tile-views tile-final-report tile-final-check" \
 	    "tile-signoff=$(MAKE) tile-signoff" \
-	    "quadrant-layout=$(MAKE) quadrant-final quadrant-final-report" \
+	    "quadrant-layout=$(MAKE) quadrant-final quadrant-final-report quadrant-bumps-check" \
 	    "quadrant-signoff=$(MAKE) quadrant-signoff" \
 	    "flat-timing=$(MAKE) flat-timing flat-timing-bad" \
 	    "scan-shift=$(MAKE) scan-shift-tile scan-shift-quadrant scan-shift-bad" \
 	    "reset-x=$(MAKE) xprop xprop-bad" \
-	    "reports=$(MAKE) tile-reports quadrant-reports reports-bad"
+	    "reports=$(MAKE) tile-reports quadrant-reports reports-bad" \
+	    "ir-combined=$(MAKE) ir-combined ir-combined-bad"
 
 .PHONY: signoff
