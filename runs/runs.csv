@@ -33,3 +33,15 @@ quadrant_x1,2026-12-21,a6569ce,ecc_quadrant,route,0,0,6.5,,0,4976.1,44083,,,work
 tile_second_pass_e2e,2026-12-21,5ef7ce7,ecc_tile,signoff,0,0,9.0,,0,8916.3,41334,49.4,1.9,make signoff on a fresh clone: same DEF and views as the second pass; SIGNOFF PASS
 quadrant_run15,2026-12-21,5ef7ce7,ecc_quadrant,signoff,0,0,3.1,2,0,4941.4,43247,,0.4,make signoff on a fresh clone: 28 checks pass; record fails (figures moved from run 11's and five never recorded); IR 1.36%; 136.4 mW; flat timing -5.7 ps setup and -3.1 ps hold
 quadrant_run15,2026-12-21,a6569ce,ecc_quadrant,signoff,0,0,3.1,2,0,4941.4,43247,,0.4,full run with --record on the same layout: SIGNOFF PASS (29 checks); figures as in the make signoff run
+quadrant_run15_rebuilt,2026-12-21,0f17472,ecc_quadrant,route,0,0,3.5,,0,4941.4,43247,,0.4,run 15 rebuilt cell for cell as the baseline of the trunk; flat timing with the top's own reference: setup +22.6 ps (func SS); hold -5.0 ps (func SS); -4.9 ps (func FF); -6.8 ps (shift FF)
+tile_outline52,2026-12-21,85f893c,ecc_tile,place,,,,,,8485.2,,49.3,,working tree: core sized from the placed area for 52% (die 170.64 x 114.48 um) with the return-buffer change
+tile_outline52,2026-12-21,85f893c,ecc_tile,route,0,0,9.6,,0,8890.5,41091,52.0,,working tree: flow extraction; setup +15.8 ps at SS (host_rd_ready into issue.credits)
+quadrant_t1,2026-12-21,78fbd30,ecc_quadrant,cts,,,,,,,,,,working tree: H-tree of BUFx12f every 95 um; tiles' pins 2.8 ps apart at 463 ps (SS); registers 64 ps apart; not kept
+quadrant_t2,2026-12-21,78fbd30,ecc_quadrant,route,0,0,-6.1,,0,4809.6,41721,,,working tree: BUFx24 every 185 um; low-threshold mux and clock port buffers; top registers 77 ps apart at CTS; setup +16.3 ps; not kept
+quadrant_t3,2026-12-21,78fbd30,ecc_quadrant,cts,-49.6,,,,,,,,,working tree: bank roots and balance step; lock-up latches on the banks miss the half cycle into the next tile; not kept
+quadrant_t4,2026-12-21,fdcc573,ecc_quadrant,route,0,0,0.7,,0,4576.7,38788,,,working tree: latch roots amid their latches; 11110 hold buffers; flat hold -10.5 ps at FF on 607 host-input endpoints
+quadrant_t5,2026-12-21,fdcc573,ecc_quadrant,route,0,0,9.9,,0,4739.7,40956,,,working tree: t4 with a top hold margin of 20 ps; flat setup +4.8 ps at SS on host_rd_ready; not kept
+tile_run16,2026-12-21,030866d,ecc_tile,route,0,0,8.9,,0,8977.2,41933,52.5,,host inputs at a minimum input delay of -20 ps; flow extraction; setup +18.1 ps at SS
+quadrant_run16,2026-12-21,030866d,ecc_quadrant,route,0,0,6.1,,0,4522.5,37954,,,designed trunk and bank balance on the run 16 tile; 10192 hold buffers; flat timing passes: setup +19.3 ps (func SS); hold +1.4 ps (func FF) and +0.3 ps (shift FF)
+quadrant_t6,2026-12-21,030866d,ecc_quadrant,route,0,0,4.8,,0,4711.0,40110,,,working tree: run 16 with a top hold margin of 20 ps; flat setup +10.4 ps; hold +3.5 ps; 12400 hold buffers; not kept
+quadrant_t7,2026-12-21,030866d,ecc_quadrant,route,0,0,7.0,,0,4633.3,39085,,,working tree: run 16 with the banks 11 ps after the tiles; flat setup +6.6 ps; hold -1.9 ps at FF; not kept
