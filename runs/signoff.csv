@@ -22,15 +22,15 @@ ecc_tile,bench_read_latency_cycles,3
 ecc_tile,bench_throughput_gbps,281.63
 ecc_tile,bench_virus_end_ns,3764.6
 ecc_tile,bench_virus_start_ns,2090.2
-ecc_tile,cell_area_um2,8916.3
-ecc_tile,core_area_um2,19850.6
-ecc_tile,die_area_um2,20476.5
+ecc_tile,cell_area_um2,8977.23
+ecc_tile,core_area_um2,18923.7
+ecc_tile,die_area_um2,19534.9
 ecc_tile,excepted_endpoints,0
 ecc_tile,exceptions,2
-ecc_tile,hold_slack_ns,0.008954
+ecc_tile,hold_slack_ns,0.008758
 ecc_tile,period_ns,0.909
-ecc_tile,power_mw,13.6994
-ecc_tile,setup_slack_ns,0.051998
-ecc_tile,synth_cells,32283
+ecc_tile,power_mw,13.8412
+ecc_tile,setup_slack_ns,0.020411
+ecc_tile,synth_cells,32172
 ecc_tile,timed_endpoints,68532
-ecc_tile,wire_length_um,328932
+ecc_tile,wire_length_um,324902
