@@ -47,9 +47,9 @@ ci:
 
 # Floorplan and scan targets, and bad cases that must fail
 # The routed tile is held to 51% to 53% utilization. Its placement comes before the clock tree and
-# repair, which added 5.5% to the placed area at this outline (8,485 to 8,948 um2), so the placed
-# stage is held to that band less the growth.
-PLACE_BAND_ecc_tile = 48.3 50.3
+# repair, which added 6.4% to the placed area in tile run 16 (8,488 to 9,034.5 um2 with the taps),
+# so the placed stage is held to that band less the growth.
+PLACE_BAND_ecc_tile = 47.9 49.8
 
 check-plan: tile-place-check
 	python3 flow/check_plan.py --def tests/cases/check_plan/pin_wrong_side.def \
