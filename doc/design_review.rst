@@ -190,8 +190,9 @@ in full once (the run records in ``runs/``).
        of ``host_rd_ready``, which drives only the final select. The port
        budgets count from the top's own registers in the quadrant's timing
        and in flat timing alike (specification, Clocking).
-     - Flat timing by path class before and after (run record of the trunk),
-       and the bench, coverage, mutants and equivalence after the RTL change
+     - Flat timing by path class on run 15 rebuilt and run 16 (record of the
+       trunk), and the bench, coverage, mutants and the tile's equivalence after
+       the RTL change (record of the RTL change, tile run 16)
    * - 16
      - The tile's die goal of 19,550 um2 is 9 um2 above the outline for 52%
        at the cell area of RTL freeze, so exactly 52% leaves no room for any
@@ -199,8 +200,8 @@ in full once (the run records in ``runs/``).
      - Minor
      - The routed tile is held to 51% to 53% of the core less the keep-out,
        about 200 um2 of growth inside the goal. The goal stays.
-     - ``flow/check_plan.py`` on the routed tile in ``make signoff``, and its
-       case at 50.6% that fails in ``make check-plan``
+     - ``flow/check_plan.py`` on the routed tile (52.5% in tile run 16) in
+       ``make signoff``, and its case at 50.6% that fails in ``make check-plan``
    * - 17
      - A delay added on a tile's clock stub to set the offset between the
        tiles and the top moves every tile port register away from the mean
@@ -210,8 +211,8 @@ in full once (the run records in ``runs/``).
      - No stub delay. The tile's ``clk`` pin hangs straight on its tap, and
        the top's registers are delayed instead, by buffers at the head of
        each bank's tree, until their mean meets the tiles' registers.
-     - Clock report of the routed quadrant at SS and FF (balance line), and
-       sign-off ``slack``
+     - Clock report of quadrant run 16 at SS and FF (balance line), and
+       sign-off ``slack`` on run 16
    * - 18
      - One balance at one corner cannot hold 10 ps at both SS and FF if the
        top's delay and the tile's own tree scale differently (the tile's tree
@@ -220,15 +221,15 @@ in full once (the run records in ``runs/``).
      - The bank delay is built of the same low-threshold buffers as the
        tile's own tree, and the balance is measured at both corners after
        routing.
-     - Clock report of the routed quadrant at SS and FF, and flat hold at FF
-       and SS
+     - Clock report of quadrant run 16 at SS and FF (tiles 15.6 ps after the
+       top at SS, 9.1 ps at FF), and flat hold at FF and SS on run 16
    * - 19
      - The proposal's setup figure for ``host_rd_ready`` left out the 34 ps
        that the late tiles gave that path.
      - Serious
      - The RTL change of row 15 takes the adder chain off the path. Flat
        timing is the judge.
-     - Flat timing on the host inputs at SS and FF
+     - Flat timing on the host inputs at SS and FF, runs t4 to t7 and 16
    * - 20
      - Sinks assigned by position could be left with no tap, and registers
        on different taps share only the root.
@@ -237,8 +238,8 @@ in full once (the run records in ``runs/``).
        either side, the ends included), and the script stops if the mux's net
        keeps any sink. Paths between taps share the trunk up to their common
        node, as they shared the tree builder's tree before.
-     - The trunk script's counts and its check in every layout run, and
-       sign-off ``slack``
+     - The trunk script's counts and its check in every layout run (run 16:
+       715 or 716 registers a bank), and sign-off ``slack`` on run 16
    * - 21
      - The way from each tap to the south strip was not designed.
      - Minor
@@ -246,17 +247,19 @@ in full once (the run records in ``runs/``).
        latches, which sit in the channels, were found 155 ps short at SS on
        the banks' delayed clock, and got roots of their own in the middle of
        their latches, fed from the tap.
-     - Clock report (register spread), sign-off ``slack`` and ``electrical``
+     - Runs t3 and t4, clock report of run 16 (register spread), sign-off
+       ``slack`` and ``electrical`` on run 16
    * - 22
      - A root at the middle of the row would stand 17 um off the centroid
        of the ``clk`` pins, which sit at 40% of each tile's width.
      - Minor
      - The root stands at the midpoint of the pins, as built.
-     - Clock report: the tiles' ``clk`` pins within 2.5 ps of each other
+     - Clock report: the tiles' ``clk`` pins 2.8 ps apart at the tree in run t1
+       and 12.5 ps apart routed in run 16
    * - 23
      - The proposal's expected figures gave no common-path credit and no
        figure for hold cells.
      - Minor
      - The run record gives figures by path class, corner and mode, before
        and after.
-     - Run record of the trunk
+     - Record of the trunk, runs 15 and 16
