@@ -10,7 +10,7 @@ import sys
 from check_plan import read_def, read_macro_sizes, statements
 
 SLVT_LIMIT = 25.0
-UTILIZATION_LIMIT = 52.0
+UTILIZATION_BAND = (51.0, 53.0)
 KEEP_OUT_SHARE = 0.30
 FLAVOURS = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
 PHYSICAL_ONLY = ("FILLER", "DECAP", "TAPCELL")
@@ -93,13 +93,12 @@ def find_keep_out(layout):
 def check_utilization(layout, report):
     core, keep = find_keep_out(layout)
 
-    # Sum the placed area of the logic cells
-    # Taps are left out as well as fill, so the figure runs a little under that of the placement check,
-    # which counts taps.
+    # Sum the placed area of the logic cells and taps, as the specification counts utilization
     area = 0.0
     cells = 0
     for master, box in layout["cells"].values():
-        if physical_only(master) or not re.search(r"_ASAP7_75t_(R|L|SL)$", master):
+        tap = master.startswith("TAPCELL")
+        if not tap and (physical_only(master) or not re.search(r"_ASAP7_75t_(R|L|SL)$", master)):
             continue
         if box is None:
             raise ValueError(f"unplaced cell of {master}")
@@ -111,10 +110,11 @@ def check_utilization(layout, report):
     blocked = max(0.0, min(core[2], keep[2]) - keep[0]) * max(0.0, min(core[3], keep[3]) - keep[1])
     free = core_area - blocked
     utilization = 100.0 * area / free
-    report.check("utilization", utilization <= UTILIZATION_LIMIT,
+    low, high = UTILIZATION_BAND
+    report.check("utilization", low <= utilization <= high,
                  f"{utilization:.1f}% of the core less the keep-out ({area:.1f} of {free:.1f} um2, {cells} cells "
-                 f"without fillers, decaps and taps; {100 * area / core_area:.1f}% of the whole core), "
-                 f"limit {UTILIZATION_LIMIT:.0f}%")
+                 f"and taps without fillers and decaps; {100 * area / core_area:.1f}% of the whole core), "
+                 f"band {low:.0f}% to {high:.0f}%")
 
 
 class Report:
