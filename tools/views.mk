@@ -35,7 +35,8 @@ $$(VIEWS_DIR_$(1))/$(1)_%.spef: $$(call views_layout,$$(RESULTS_$(1))/6_final.gd
 	mkdir -p $$(@D)
 	cp $$(RESULTS_$(1))/6_final.spef $$@
 
-# Write each mode's constraints at each corner, budgets resolved against that corner's mean arrival
+# Write each mode's constraints at each corner, budgets resolved against the reference register's
+# arrival at that corner
 $$(VIEWS_DIR_$(1))/$(1)_%.sdc: $$(call views_layout,$$(RESULTS_$(1))/6_final.gds) \
     $$(foreach mode,$$(VIEWS_MODES),constraints/$(1)_$$(mode).sdc) flow/write_view_sdc.tcl
 	$$(call views_session,VIEW_DB=$$(RESULTS_$(1))/6_final.odb \
@@ -131,4 +132,78 @@ views-check-bad: $(VIEWS_DIR_ecc_quadrant)/ecc_quadrant_slow.lib
 	grep -q "check_liberty: FAIL 1 of 40 checks" $(VIEWS_CHECK)/bad/check_slow.txt
 	@echo "views-check-bad: the changed arc failed, and no other"
 
-.PHONY: views views-check views-check-bad
+# Compare each constraints view with its source at a sample of ports, as sign-off times them
+# The layout tool times an output delay with a reference pin from the pin's early arrival in setup
+# and its late one in hold, with a pessimism credit, where sign-off's timer takes the late and the
+# early arrival. OpenROAD therefore times both sides here, reading the layouts as DEF.
+VIEWS_SDC_CHECK = $(VIEWS_OUT)/sdc_check
+VIEWS_SDC_TOLERANCE = --tolerance-ps 1
+VIEWS_SDC_LEFS_ecc_quadrant = $(TILE_VIEWS)/ecc_tile.lef
+VIEWS_SDC_LEFS_ecc_tile =
+VIEWS_SDC_PORTS_ecc_quadrant = host_cmd_valid[0] host_wr_data[1000] host_rd_ready[7] phy_rd_cw[1000] scan_in[3] \
+    host_rd_data[0] host_cmd_ready[5] phy_wr_cw[500] phy_cmd[100] scan_out[3]
+VIEWS_SDC_PORTS_ecc_tile = host_cmd_valid host_wr_data[100] host_rd_ready phy_rd_cw[100] csr_rsp_data[3] scan_in[0] \
+    host_rd_data[0] host_cmd_ready phy_wr_cw[50] csr_req_data[3] scan_out[0]
+
+# The tile's shift mode is left out. With the test enable of its clock gates held high, sign-off's
+# timer passes only the falling edge of scan_clk through them and counts just the few registers that
+# no gate drives into the mean, where the layout tool counts all, so the references lie 2 to 3 ps apart.
+VIEWS_SDC_CASES ?= $(foreach corner,slow fast,ecc_quadrant_func_$(corner) ecc_quadrant_shift_$(corner) ecc_tile_func_$(corner))
+
+# Time the sampled ports of a level with one constraints file, as one shell command
+# $(1) level, $(2) corner, $(3) constraints, $(4) table
+define views_slack
+SLACK_CORNER=$(2) SLACK_MACRO_LIBS="$(MACRO_LIBS_$(1))" SLACK_MACRO_LEFS="$(VIEWS_SDC_LEFS_$(1))" \
+    SLACK_DEF=$(RESULTS_$(1))/6_final.def SLACK_SPEF=$(RESULTS_$(1))/6_final.spef SLACK_SDC=$(3) \
+    SLACK_PORTS="$(VIEWS_SDC_PORTS_$(1))" SLACK_OUT=$(4).part \
+    openroad -no_splash -no_init -threads 1 -exit flow/port_slack.tcl > $(basename $(4)).log 2>&1 \
+    && mv $(4).part $(4) && grep "^port_slack: .* ports in" $(basename $(4)).log \
+    || { tail -5 $(basename $(4)).log; rm -f $(4).part; echo "views-sdc-check: FAIL port slack with $(3)"; exit 1; }
+endef
+
+# Port slack of one level with its source constraints and with its views
+# $(1) top module
+define views_sdc_level
+$$(VIEWS_SDC_CHECK)/$(1)_%_source.tsv: $$(call views_layout,$$(RESULTS_$(1))/6_final.gds) \
+    $$(foreach mode,$$(VIEWS_MODES),constraints/$(1)_$$(mode).sdc) flow/port_slack.tcl
+	mkdir -p $$(@D)
+	$$(call views_slack,$(1),$$(word 2,$$(subst _, ,$$*)),constraints/$(1)_$$(word 1,$$(subst _, ,$$*)).sdc,$$@)
+
+$$(VIEWS_SDC_CHECK)/$(1)_%_view.tsv: $$(VIEWS_DIR_$(1))/$(1)_%.sdc flow/port_slack.tcl
+	mkdir -p $$(@D)
+	$$(call views_slack,$(1),$$(word 2,$$(subst _, ,$$*)),$$<,$$@)
+endef
+
+$(eval $(call views_sdc_level,ecc_tile))
+$(eval $(call views_sdc_level,ecc_quadrant))
+
+# Compare every case, then fail on any
+views-sdc-check: $(foreach case,$(VIEWS_SDC_CASES),$(VIEWS_SDC_CHECK)/$(case)_source.tsv $(VIEWS_SDC_CHECK)/$(case)_view.tsv)
+	@failed=""; \
+	for case in $(VIEWS_SDC_CASES); do \
+	    python3 -B flow/check_port_slack.py --source $(VIEWS_SDC_CHECK)/$${case}_source.tsv \
+	        --view $(VIEWS_SDC_CHECK)/$${case}_view.tsv $(VIEWS_SDC_TOLERANCE) --label $$case \
+	        | tee $(VIEWS_SDC_CHECK)/$${case}_check.txt; \
+	    test $${PIPESTATUS[0]} -eq 0 || failed="$$failed $$case"; \
+	done; \
+	test -z "$$failed" || { echo "views-sdc-check: FAIL at$$failed"; exit 1; }; \
+	echo "views-sdc-check: pass, $(words $(VIEWS_SDC_CASES)) cases"
+
+# Show that the comparison fails on a view whose host inputs have 2 ps more setup budget
+VIEWS_SDC_BAD = $(VIEWS_SDC_CHECK)/bad
+
+views-sdc-check-bad: $(VIEWS_SDC_CHECK)/ecc_quadrant_func_slow_source.tsv $(VIEWS_DIR_ecc_quadrant)/ecc_quadrant_func_slow.sdc
+	mkdir -p $(VIEWS_SDC_BAD)
+	awk '$$1 == "set_input_delay" && $$4 == "-max" && $$6 == "$$host_inputs" { $$5 = sprintf("%.2f", $$5 - 2) } { print }' \
+	    $(VIEWS_DIR_ecc_quadrant)/ecc_quadrant_func_slow.sdc > $(VIEWS_SDC_BAD)/ecc_quadrant_func_slow.sdc
+	test "$$(diff $(VIEWS_DIR_ecc_quadrant)/ecc_quadrant_func_slow.sdc $(VIEWS_SDC_BAD)/ecc_quadrant_func_slow.sdc | grep -c '^>')" = 1
+	$(call views_slack,ecc_quadrant,slow,$(VIEWS_SDC_BAD)/ecc_quadrant_func_slow.sdc,$(VIEWS_SDC_BAD)/ecc_quadrant_func_slow_view.tsv)
+	@echo "views-sdc-check-bad: the host inputs' setup must read 2 ps looser and fail"
+	python3 -B flow/check_port_slack.py --source $(VIEWS_SDC_CHECK)/ecc_quadrant_func_slow_source.tsv \
+	    --view $(VIEWS_SDC_BAD)/ecc_quadrant_func_slow_view.tsv $(VIEWS_SDC_TOLERANCE) --label ecc_quadrant_func_slow \
+	    | tee $(VIEWS_SDC_BAD)/check.txt; test $${PIPESTATUS[0]} -eq 1
+	grep -qF "check_port_slack: FAIL host_wr_data[1000] setup" $(VIEWS_SDC_BAD)/check.txt
+	grep -q "check_port_slack: FAIL ecc_quadrant_func_slow 3 of 20 checks" $(VIEWS_SDC_BAD)/check.txt
+	@echo "views-sdc-check-bad: the three host inputs' setup failed, and no other check"
+
+.PHONY: views views-check views-check-bad views-sdc-check views-sdc-check-bad
