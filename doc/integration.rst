@@ -223,12 +223,16 @@ Ports                                                               Driver or lo
 =================================================================== ============
 
 The constraint views are the quadrant's mode constraints with the budgets
-resolved for one corner. Each file gives the mean arrival that it counts from
-as a comment, and each port delay as a number against the clock at its port.
-Input delays are the budget plus that arrival, and output delays the budget
-less it. Clocks, case analysis, uncertainty, derates, drivers and loads are
-kept. The arrival moves with the corner, so time each corner with the file of
-that corner.
+resolved for one corner. Sign-off counts each budget from the clock's arrival
+at a reference register, the top's register nearest the mean, late for the
+maximum delays and early for the minimum ones, with the derates applied. Each
+file names that register and gives both arrivals as comments, and each port
+delay as a number against the clock at its port: input delays are the budget
+plus the arrival, and output delays the budget less it. Clocks, case
+analysis, uncertainty, derates, drivers and loads are kept. The arrivals move
+with the corner, so time each corner with the file of that corner. Timed in
+OpenROAD on the same layout, the views give the same port slack as the
+project's constraints within 0.4 ps (``make views-sdc-check``).
 
 The timing models are written one corner a session from constraints that
 carry only ``mclk`` and the functional case analysis. They hold the quadrant's
@@ -380,12 +384,10 @@ The views and analyses leave out the following.
   drivers, loads or uncertainty. Your constraints add them, derates included.
 * ASAP7 has one set of extraction rules, so one extraction stands for all
   corners, and the three parasitics files are the same.
-* The constraint views count the budgets from the plain mean arrival at the
-  top's registers. Sign-off counts them from the arrival at a reference
-  register, the top's register nearest the mean, with the derates applied. At
-  the ports the constraint views therefore read a few tens of ps looser than
-  sign-off. Hold your side to the budgets themselves, not to the slack that
-  the views show.
+* The resolved constraint views match sign-off's port timing in OpenROAD. The
+  layout program's timer counts output delays with a reference pin from the
+  other arrival (early for setup, late for hold), so it reads the outputs of
+  the views 16 to 63 ps differently. Time the views in OpenROAD or OpenSTA.
 * In the quadrant's IR analysis each tile draws its sign-off power under the
   same workload at a single node at its centre. The figure is the drop from
   the bumps to the tiles' centres and the top's cells, and does not show how a
