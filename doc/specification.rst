@@ -788,10 +788,11 @@ is the drop from the bumps to the tiles' centres and to the top's own cells.
 It does not show how the tile's current spreads over its M6 pins, which the
 tile's own analysis covers from those pins inward with each pin held at the
 supply. The combined figure adds the tile's worst drop to the quadrant's worst
-drop anywhere, so it bounds the drop at any tile cell as long as the
-quadrant's drop at the tiles' pins stays below its own worst, which the maps
-show: the quadrant's worst lies in the strips along the edges, not over the
-tiles. ``flow/ir_combined.py`` takes both figures per rail from the two
+drop anywhere, so it bounds the drop at any tile cell, since the quadrant's
+drop at a tile's pins is at most its worst. The single node is pessimistic
+for the tile's pins, as the whole tile's current is drawn at one point of the
+top's straps, and on VSS it can be the quadrant's worst point.
+``flow/ir_combined.py`` takes both figures per rail from the two
 sign-off reports, multiplies their sum by 1.2, and fails above 3%.
 
 
