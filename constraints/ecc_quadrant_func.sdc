@@ -21,6 +21,22 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
+# Hold into the tiles
+# A tile's timing view holds the tile's clock insertion (about 137 ps at FF) and each input's shortest
+# path inside the tile within that input's hold check, where flat timing derates both by 5%. Over the
+# tile's inputs the derates add 9.5 to 13.4 ps at FF (tile run 16's fast view, each check at its fourth
+# slew point, with 10 ps for the flip-flop's own hold), so the tiles' clock pins take 14 ps of hold
+# uncertainty over the clock's 8 ps. Flat timing reads the tiles' own cells and derates them itself,
+# so the pins take it only where the tiles are timing views.
+if {[llength [get_lib_cells -quiet */ecc_tile]]} {
+    set quadrant_tiles [get_cells -quiet -filter "ref_name == ecc_tile" *]
+    set quadrant_tile_clock_pins [get_pins -quiet -of_objects $quadrant_tiles -filter "is_clock"]
+    if {[llength $quadrant_tiles] != 8 || [llength $quadrant_tile_clock_pins] != 8} {
+        error "expected eight tiles with one clock pin each, found [llength $quadrant_tiles] and [llength $quadrant_tile_clock_pins]"
+    }
+    set_clock_uncertainty -hold 22 $quadrant_tile_clock_pins
+}
+
 # Port groups
 set host_inputs [get_ports {host_cmd_valid[*] host_cmd[*] host_wr_valid[*] host_wr_data[*] host_wr_mask[*] host_rd_ready[*]}]
 set host_outputs [get_ports {host_cmd_ready[*] host_wr_ready[*] host_rd_valid[*] host_rd_data[*] host_rd_status[*]}]
