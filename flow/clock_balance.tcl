@@ -61,6 +61,85 @@ proc mean_late {pins} {
     expr {$total / [llength $pins]}
 }
 
+# Hang each lock-up latch that stands far from its leaf on a nearer leaf of the same root
+# The tree builder clusters a root's latches into leaves by its own estimate, and in run 17 one leaf in the
+# channel at y 100 um also took two latches 144 and 159 um away in the south strip, which it reached at
+# 66.7 ps of slew at TT against sign-off's 60 ps. A latch more than CLOCK_LATCH_REACH from the buffer that
+# drives it moves to the nearest buffer of its root's tree that drives latches, where that one is nearer.
+# Distances are taken between the cells' centres, along x plus along y.
+proc cell_centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+proc cell_distance {a b} {
+    lassign [cell_centre $a] ax ay
+    lassign [cell_centre $b] bx by
+    expr {abs($ax - $bx) + abs($ay - $by)}
+}
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {$::env(CLOCK_LATCH_REACH) * $dbu}]
+set rehung 0
+for {set index 0} {$index < 8} {incr index} {
+    set root [$block findInst clock_latch_$index]
+    if {$root eq "NULL"} {
+        error "clock_balance: no latch root clock_latch_$index"
+    }
+    # Walk the tree below the root: each buffer that drives latches is a leaf, with its latches' pins
+    set leaves {}
+    set queue [list $root]
+    while {[llength $queue]} {
+        set queue [lassign $queue driver]
+        set pins {}
+        foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set load [$iterm getInst]
+            set master [[$load getMaster] getName]
+            if {[regexp {^BUF} $master]} {
+                lappend queue $load
+            } elseif {[regexp {^DLL} $master]} {
+                lappend pins $iterm
+            } else {
+                error "clock_balance: the tree of latch root $index drives [$load getName] ($master)"
+            }
+        }
+        if {[llength $pins]} {
+            lappend leaves [list $driver $pins]
+        }
+    }
+    set latches [tcl::mathop::+ {*}[lmap leaf $leaves { llength [lindex $leaf 1] }]]
+    if {$latches != 16} {
+        error "clock_balance: latch root $index reaches $latches latches, expected 16"
+    }
+    foreach leaf $leaves {
+        lassign $leaf driver pins
+        foreach iterm $pins {
+            set latch [$iterm getInst]
+            set distance [cell_distance $latch $driver]
+            if {$distance <= $reach} continue
+            set nearest [list $distance $driver]
+            foreach other $leaves {
+                set other_distance [cell_distance $latch [lindex $other 0]]
+                if {$other_distance < [lindex $nearest 0]} {
+                    set nearest [list $other_distance [lindex $other 0]]
+                }
+            }
+            lassign $nearest new_distance target
+            if {$target eq $driver} {
+                puts [format "clock_balance: latch %s stands %.1f um from its leaf %s, and no leaf is nearer" \
+                    [$latch getName] [expr {$distance / double($dbu)}] [$driver getName]]
+                continue
+            }
+            $iterm disconnect
+            $iterm connect [[$target findITerm Y] getNet]
+            incr rehung
+            puts [format "clock_balance: latch %s from leaf %s (%.1f um) to %s (%.1f um)" [$latch getName] \
+                [$driver getName] [expr {$distance / double($dbu)}] [$target getName] [expr {$new_distance / double($dbu)}]]
+        }
+    }
+}
+puts "clock_balance: $rehung latches moved to a nearer leaf"
+estimate_parasitics -placement
+
 # Delay each bank until its registers' mean arrival reaches its tile's registers, the arrival at the
 # tile's clk pin and the tile's own insertion from its view, plus the chosen offset. Each step puts one buffer at the head of
 # the bank's root. The first is the trunk's strong cell, which takes over the tree's top level, so that

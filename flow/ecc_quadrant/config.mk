@@ -87,6 +87,11 @@ export CLOCK_BANK_DELAY_STEP = 20
 # its own margin against the tile's views whatever the offset.
 export CLOCK_BANK_OFFSET = 0
 
+# Lock-up latches more than this far from the leaf buffer that drives them (um, along x plus along y) move
+# to a nearer leaf of their root (run 18): at 144 and 159 um a BUFx12f leaf reached them at 66.7 ps of
+# slew at TT in run 17, and at 112 um and less every latch stayed under 60 ps.
+export CLOCK_LATCH_REACH = 100
+
 # Timing repair behind the tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/clock_balance.tcl
