@@ -95,7 +95,7 @@ The grid is fed from a bump array over the whole quadrant. The bumps lie on a
 and ``VDD`` and ``VSS`` alternate along both the rows and the columns, with
 ``VDD`` at the southwest corner. Each bump lands on the M9 straps of its
 net under its 16 um pad. A position whose pad would overlap a keep-out carries
-no bump, so 88 of the 96 positions hold one (quadrant run 16). Your bump map must put a bump of
+no bump, so 88 of the 96 positions hold one (quadrant runs 16 to 18). Your bump map must put a bump of
 the right net over each landing, because the IR analysis assumes all of them.
 
 The abstract shows what you may use over the block:
@@ -166,16 +166,16 @@ spread is the latest arrival less the earliest.
 ============================================ ========== ==========
 Figure                                       SS         FF
 ============================================ ========== ==========
-``mclk`` insertion to the top's registers    644.7 ps   419.1 ps
-``mclk`` insertion to the tiles' registers   660.3 ps   428.3 ps
-Spread of the top's registers                37.8 ps    35.6 ps
-Spread of the tiles' ``clk`` pins            12.5 ps    11.1 ps
+``mclk`` insertion to the top's registers    643.2 ps   417.6 ps
+``mclk`` insertion to the tiles' registers   658.7 ps   426.6 ps
+Spread of the top's registers                38.9 ps    34.7 ps
+Spread of the tiles' ``clk`` pins            6.6 ps     5.8 ps
 ============================================ ========== ==========
 
-The figures are the late arrivals of quadrant run 16, from
+The figures are the late arrivals of quadrant run 18, from
 ``flow/report_clock.tcl`` on the routed layout with the flow's extraction. The
-tiles' ``clk`` pins are reached at 428.0 to 440.5 ps at SS and 287.2 to
-298.3 ps at FF.
+tiles' ``clk`` pins are reached at 429.5 to 436.1 ps at SS and 288.4 to
+294.2 ps at FF.
 
 
 Port budgets
@@ -209,6 +209,8 @@ inside a tile. Both modes keep the functional budgets on the host and PHY
 ports.
 
 Sign-off assumed 27 ps of setup and 8 ps of hold uncertainty for both clocks,
+22 ps of hold uncertainty at the tiles' ``clk`` pins (for the derates that the
+tiles' views leave out, as the specification's Clocking section derives),
 5% early and late derates on cells and nets, and the drivers and loads below.
 Check that your drivers are no weaker and your loads no larger.
 
@@ -399,8 +401,11 @@ The views and analyses leave out the following.
   written but not signed off.
 * The tile's views read hold into the tile about 10 ps better at FF than
   flat timing does, since they carry its clock insertion without derate. The
-  tile's host inputs have a minimum input delay of -20 ps for this reason, and
-  flat timing across the hierarchy, with the budgets counted from the top's
-  registers as in the quadrant's own constraints, is run as a separate check.
-  Its latest result is in the README, section What is closed and what is open.
+  tile's host inputs have a minimum input delay of -20 ps for this reason, the
+  quadrant's constraints give the tiles' ``clk`` pins 22 ps of hold
+  uncertainty, and flat timing across the hierarchy, with the budgets counted
+  from the top's registers as in the quadrant's own constraints, is run as a
+  separate check. Setup into a tile reads about 12 ps better at SS from the
+  views than flat, and has no allowance. The latest flat result is in the
+  README, section What is closed and what is open.
 * The two flip-flops of the reset synchronizer are on no chain.

@@ -616,6 +616,17 @@ clocks, since ``scan_clk`` takes the functional tree. Setup is checked at SS
 (0.63 V, 100 C) and hold at SS and FF, with 5% early and late derates on
 cells and nets.
 
+In the quadrant's constraints the tiles' ``clk`` pins take 22 ps of hold
+uncertainty in both modes, 14 ps over the clock's own. A tile's timing view
+holds the tile's clock insertion (about 137 ps at FF) and each input's
+shortest path inside the tile within that input's hold check, where flat
+timing derates both by 5%. Over the tile's inputs that adds 9.5 to 13.4 ps at
+FF (the fast view of tile run 16), which the 14 ps cover. The pins take it
+only where the tiles are timing views; flat timing reads the tiles' own cells
+and derates them itself. Setup into the tiles has the same cause in the other
+direction (5% of about 240 ps of insertion at SS) and gets no allowance:
+flat timing checks it, and passes.
+
 ``mclk`` enters at the middle of the north edge, over the central channel
 between tiles 3 and 4. The clock mux sits at the root, and ``scan_clk`` comes
 to it up the central channel from the south edge. In the layout the mux is one
@@ -649,7 +660,11 @@ the banks 11 ps later, setup at SS fell by 12.7 ps and hold at FF by
 tile's views, so the banks aim at no offset. The
 latches are not delayed: each passes a chain's bit from one tile to the next
 in half a cycle, which the banks' delay would use up. Their root stands in the
-middle of its latches in the channel. Scan shift uses the same trunk, since
+middle of its latches in the channel. A latch that the tree builder hangs on a
+leaf more than 100 um away (``CLOCK_LATCH_REACH``) moves to the nearest leaf of
+the same root, since sign-off's clock check holds the slew at every register
+and latch clock pin to 60 ps (quadrant run 17 read 66.7 ps at TT on two latches
+144 and 159 um from their leaf). Scan shift uses the same trunk, since
 ``scan_clk`` joins it at the mux.
 
 The port budgets of both levels count from the mean clock arrival at the
@@ -691,7 +706,8 @@ output and about 40 ps of setup for an ASAP7 flip-flop at SS, and about
        The inputs' minimum of -20 ps makes the tile pad its own short paths:
        flat timing reads hold into the tile about 10 ps worse at FF than the
        quadrant does from the tile's views, which carry the tile's clock
-       insertion without the 5% derate.
+       insertion without the 5% derate. The quadrant's side of the same gap
+       is the hold uncertainty on the tiles' ``clk`` pins (Clocking).
    * - ``phy_rd_valid``, ``phy_rd_cw``
      - 150 ps
      -
