@@ -30,7 +30,7 @@ set_timing_derate -late -net_delay 1.05
 # so the pins take it only where the tiles are timing views.
 if {[llength [get_lib_cells -quiet */ecc_tile]]} {
     set quadrant_tiles [get_cells -quiet -filter "ref_name == ecc_tile" *]
-    set quadrant_tile_clock_pins [get_pins -quiet -of_objects $quadrant_tiles -filter "is_clock"]
+    set quadrant_tile_clock_pins [get_pins -quiet -of_objects $quadrant_tiles -filter "lib_pin_name == clk"]
     if {[llength $quadrant_tiles] != 8 || [llength $quadrant_tile_clock_pins] != 8} {
         error "expected eight tiles with one clock pin each, found [llength $quadrant_tiles] and [llength $quadrant_tile_clock_pins]"
     }
