@@ -407,5 +407,10 @@ The views and analyses leave out the following.
   from the top's registers as in the quadrant's own constraints, is run as a
   separate check. Setup into a tile reads about 12 ps better at SS from the
   views than flat, and has no allowance. The latest flat result is in the
-  README, section What is closed and what is open.
+  README, section Targets and results.
+* Hold at FF is the quadrant's thinnest margin on its own reading: +1.2 ps in
+  shift mode and +2.5 ps in func mode from ``host_cmd`` into tile 6 (release
+  1.0), with the 22 ps at the tiles' pins. A host controller whose
+  ``host_*`` outputs change sooner after the clock than the budgets' minimum
+  of 0 ps takes that margin first.
 * The two flip-flops of the reset synchronizer are on no chain.

@@ -111,9 +111,12 @@ shift
 
 Run 18's sign-off figures in the table come from the quadrant's ``parasitics``, ``slack``,
 ``electrical`` and ``corners`` checks run alone on the working tree's layout, which equals the
-layout of 1c67fa2; the full sign-off of both levels is the release run (README). Both runs
-close hold thinly on the quadrant's own reading: its worst is from the PHY write registers to
-``phy_wr_cw``, whose output delay counts from the reference register. The layout tool times a
-reference pin's output delay from the other arrival (integration notes, What the views do not
-Known limits), so its repair does not read these paths as sign-off does (the views' outputs read 16 to
-63 ps apart between the two). How many of them it padded was not counted.
+layout of 1c67fa2; the full sign-off of both levels is the release run (README), which gave the
+same figures and read the worst clock slew at 43.0 ps at TT, on a latch of tile 4. Run 18 closes hold thinly on the quadrant's own reading: its worst is from
+``host_cmd[279]`` into tile 6's ``host_cmd[39]``, +2.5 ps in func mode and +1.2 ps in shift mode
+at FF, with the 22 ps at the tile's pin, where flat timing reads the same class at +6.4 ps and
++5.0 ps. The allowance is thus about 4 ps more than flat timing asks on the host inputs. Flat
+timing's own worst hold is top to top, from the PHY write registers to ``phy_wr_cw``, whose
+output delay counts from the reference register; the layout tool times a reference pin's output
+delay from the other arrival (integration notes, Known limits), so its repair does not read
+these paths as sign-off does.

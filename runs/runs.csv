@@ -46,4 +46,4 @@ quadrant_run16,2026-12-21,030866d,ecc_quadrant,route,0,0,6.1,,0,4522.5,37954,,,d
 quadrant_t6,2026-12-21,030866d,ecc_quadrant,route,0,0,4.8,,0,4711.0,40110,,,working tree: run 16 with a top hold margin of 20 ps; flat setup +10.4 ps; hold +3.5 ps; 12400 hold buffers; not kept
 quadrant_t7,2026-12-21,030866d,ecc_quadrant,route,0,0,7.0,,0,4633.3,39085,,,working tree: run 16 with the banks 11 ps after the tiles; flat setup +6.6 ps; hold -1.9 ps at FF; not kept
 quadrant_run17,2026-12-21,85ecac0,ecc_quadrant,route,0,0,3.5,,0,4575.1,38599,,0.9,tiles' clk pins at 22 ps hold uncertainty; 10845 hold buffers; flat with sign-off extraction setup +14.3 ps and hold +3.5 ps; sign-off failed clocks only (latch slew 66.7 ps at TT); not kept
-quadrant_run18,2026-12-21,1c67fa2,ecc_quadrant,route,0,0,2.0,,,4577.0,38473,,0.6,run 17 with far latches moved to a nearer leaf; 10672 hold buffers; worst clock slew 39.2 ps at TT (flow extraction); flat with sign-off extraction setup +21.0 ps and hold +4.8 ps; the release run
+quadrant_run18,2026-12-21,82ec258,ecc_quadrant,route,0,0,2.0,,0,4577.0,38473,,0.6,run 17 with far latches moved to a nearer leaf; 10672 hold buffers; worst clock slew 39.2 ps at TT (flow extraction); flat with sign-off extraction setup +21.0 ps and hold +4.8 ps; built from 1c67fa2 and again in the release run of 82ec258 (same DEF); SIGNOFF PASS

@@ -11,55 +11,53 @@ and keeps each tile's error counts and first failing address. The tile
 
 ![Routed tile, with the TSV keep-out at its northeast corner](runs/ecc_tile_route.png)
 
-**Status: not signed off.** The closure work of this revision (a tile at the 52% outline, a
-designed clock trunk in the top, and the return buffer's count off `host_rd_ready`) is built and
-partly signed off, and these items still miss or have not run:
+**Status: release 1.0, commit 82ec258.** One `make signoff` run on a fresh clone of
+82ec258 gave SIGNOFF PASS at both levels, and every project script in it passed
+(`runs/release_1_0.rst`, excerpt in `runs/signoff_end_to_end.txt`). What stays open
+is listed below, under What is closed and what is open.
 
-- Flat timing across the hierarchy misses hold at FF by -1.2 ps in func mode (3 endpoints) and
-  -2.3 ps in shift mode (6 endpoints), on `host_wr_data` into tile 7, with sign-off's extraction
-  of both levels (`signoff/pending`).
-- The quadrant's full sign-off of run 16 (DRC, LVS, IR, power, levels, audits and the record) has
-  not finished; its slack and electrical checks pass.
-- No `make signoff` run has yet finished on this revision.
-
-The tile of run 16 gave SIGNOFF PASS (27 checks, `runs/tile_run16_signoff.txt`). The figures
-below name their runs; the layouts are tile run 16 and quadrant run 16, built from commit 030866d
-and rebuilt cell for cell from 499c813. Later commits change only documents, records, checks and
-CI, not what the layouts are built from.
+The layouts are tile run 16 and quadrant run 18. Every figure below comes from the
+release run on 82ec258 unless its row names another run; later commits change only
+documents and records, not what the layouts are built from. For hand-off, read
+`doc/integration.rst`; the tools and which one runs each step are in `tools/README.rst`.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, tile | slack at least 0 | +20.4 ps | tile run 16, sign-off |
-| Hold at SS and FF, tile | slack at least 0 | +30.6 ps SS, +8.8 ps FF | tile run 16, sign-off |
-| Setup at SS, quadrant | slack at least 0 | +43.5 ps | quadrant run 16, sign-off `slack` (tiles by their views) |
-| Hold at SS and FF, quadrant | slack at least 0 | func +28.6 ps SS, +5.5 ps FF; shift +28.6 ps SS, +4.9 ps FF | quadrant run 16, sign-off `slack` |
-| Flat timing across the hierarchy | slack at least 0 | setup +18.8 ps (func, SS); **hold -1.2 ps (func, FF, 3 endpoints) and -2.3 ps (shift, FF, 6 endpoints): missed** | `make flat-timing` on run 16 with sign-off's extraction |
-| Host port budgets | 410 ps in and out | in the quadrant's SDC | quadrant sign-off `sdc` (run 15; not yet run on run 16) |
-| PHY port budgets | 360 ps in and out | in the quadrant's SDC | as above |
+| Setup at SS, 5% OCV, tile | slack at least 0 | +20.4 ps | tile run 16, sign-off `slack` |
+| Hold at SS and FF, tile | slack at least 0 | +30.6 ps SS, +8.8 ps FF | tile run 16, sign-off `slack` |
+| Setup at SS, quadrant | slack at least 0 | +41.9 ps | quadrant run 18, sign-off `slack` (tiles by their views) |
+| Hold at SS and FF, quadrant | slack at least 0 | func +29.8 ps SS, +2.5 ps FF; shift +29.8 ps SS, +1.2 ps FF | quadrant run 18, sign-off `slack` |
+| Clock slew | at most 60 ps | 43.0 ps worst, at a lock-up latch at TT | quadrant run 18, sign-off `clocks` |
+| Flat timing across the hierarchy | slack at least 0 | setup +21.0 ps (func, SS); hold +4.8 ps (func and shift, FF) | `make flat-timing` on run 18 with sign-off's extraction of both levels |
+| Host port budgets | 410 ps in and out | in the quadrant's SDC, counted from the top's registers | quadrant sign-off `sdc` |
+| PHY port budgets | 360 ps in and out | in the quadrant's SDC | quadrant sign-off `sdc` |
 | Read latency | at most 6 cycles | 3 | testbench `+test=workload` |
 | Throughput a tile | at least 281.6 Gb/s | 281.63 | testbench `+test=workload` |
 | Masked-write interval | at most 8 cycles | 6.49 | testbench `+test=masked`, `+test=workload` |
 | Tile die | at most 19,550 um2 | 19,534.9 um2 (170.64 x 114.48 um) | tile run 16, sign-off `goals` |
-| Quadrant die | at most 188,000 um2 | 185,470 um2 (1,443.12 x 128.52 um) | quadrant run 16, floorplan |
+| Quadrant die | at most 188,000 um2 | 185,470 um2 (1,443.12 x 128.52 um) | quadrant run 18, sign-off `goals` |
 | Tile utilization over core less keep-out | 51% to 53% | 52.5% (47.7% of the whole core) | `flow/check_plan.py` on the routed tile |
-| Static IR drop, tile | at most 0.5% | 0.379% VDD, 0.400% VSS | tile run 16, sign-off |
-| Static IR drop, quadrant | at most 2.0% | not yet run on run 16 (1.36% on run 15) | |
-| Combined IR at 1.2 times the workload | at most 3% a rail | not yet run on run 16 | `make ir-combined` |
+| Static IR drop, tile | at most 0.5% | 0.379% VDD, 0.400% VSS | tile run 16, sign-off `ir` |
+| Static IR drop, quadrant | at most 2.0% | 1.535% VDD, 1.279% VSS | quadrant run 18, sign-off `ir` |
+| Combined IR at 1.2 times the workload | at most 3% a rail | 2.296% VDD, 2.015% VSS | `make ir-combined`, `runs/ir_drop.rst` |
 | Tile cells | 48,000 setting; about 38,000 planned with the return buffer | 32,172 synthesized, 41,933 placed | tile run 16 |
-| Top cells | 30,000 setting; about 18,000 placed planned | 15,971 synthesized, 37,954 placed, of which 10,192 hold buffers | quadrant run 16 |
-| Clock, top | recorded | top registers 644.7 ps at SS (37.8 ps apart), 419.1 ps at FF; tiles' registers 15.6 ps later at SS and 9.1 ps at FF, their `clk` pins 12.5 ps apart | `flow/report_clock.tcl`, run 16, flow extraction |
+| Top cells | 30,000 setting; about 18,000 placed planned | 15,971 synthesized, 38,473 placed, of which 10,672 hold buffers | quadrant run 18 |
+| Clock, top | recorded | top registers 643.2 ps at SS (38.9 ps apart), 417.6 ps at FF; tiles' registers 15.5 ps later at SS and 9.0 ps at FF, their `clk` pins 6.6 ps apart | `flow/report_clock.tcl`, run 18, flow extraction |
 | Line and branch coverage | 90% | 100% and 100% at both levels | coverage check, `runs/bench_mutants.rst` |
 | Mutants | 85% of 30, 70% of 20 control | 30 of 30, 18 of 20 at both levels | mutant check |
-| SLVT share | at most 25% a level | not yet measured on run 16 (1.9% and 0.4% on run 15) | `flow/report_cells.py` |
-| Power under the virus workload | recorded | tile 13.84 mW | tile run 16, sign-off |
+| SLVT share | at most 25% a level | 1.5% tile, 0.6% quadrant | `flow/report_cells.py` |
+| Power under the virus workload | recorded | tile 13.84 mW, quadrant 135.83 mW with the tiles | sign-off `power` |
 
-The routed tile is drawn in `runs/ecc_tile_route.png`, and the routed quadrant (run 16) in
+The routed tile is drawn in `runs/ecc_tile_route.png`, and the routed quadrant in
 `runs/ecc_quadrant_route.png` and, around its middle channel, in
-`runs/ecc_quadrant_route_middle.png`. The run records are `runs/quadrant_clock_trunk.rst` (the
-trunk and the outline), `runs/rtl_counter_change.rst` (the RTL change) and the table
-`runs/runs.csv`.
+`runs/ecc_quadrant_route_middle.png`. The IR maps of both levels are
+`runs/ecc_tile_VDD_ir.png`, `runs/ecc_tile_VSS_ir.png`, `runs/ecc_quadrant_VDD_ir.png`
+and `runs/ecc_quadrant_VSS_ir.png`, read in `runs/ir_drop.rst`. The run records are
+`runs/quadrant_clock_trunk.rst` (the trunk and the outline), `runs/quadrant_runs17_18.rst`
+(hold into the tiles and the latches' clock slew), `runs/rtl_counter_change.rst` (the RTL
+change), `runs/release_1_0.rst` (the release run) and the table `runs/runs.csv`.
 
 ## What is closed and what is open
 
@@ -70,22 +68,33 @@ Closed:
   and branch coverage and the mutant bars met. The RTL is frozen; the return buffer's count and
   the locator's unused output were changed after the freeze for the reason recorded in
   `runs/rtl_counter_change.rst`.
-- The tile at the 52% outline, sized from its measured placed area, with SIGNOFF PASS (run 16).
-- The quadrant's designed clock trunk (`flow/clock_trunk.tcl`, `flow/clock_balance.tcl`), with
-  the tiles' registers balanced against the top's, and its layout to GDS (run 16).
-- The project's checks: flat timing with the port reference among the top's registers, scan
-  shift simulation, the four-state reset check, threshold share, utilization band, clock
-  insertion and clock power, IR maps, combined IR, bump feed points against the routed layout,
-  pin orders, and the hand-off views with their Liberty check, each seen to fail on a bad input.
+- The tile at the 52% outline, sized from its measured placed area, and the quadrant's designed
+  clock trunk (`flow/clock_trunk.tcl`, `flow/clock_balance.tcl`), both signed off (SIGNOFF PASS)
+  in the release run.
+- Flat timing across the hierarchy, in both modes at both corners, with sign-off's extraction.
+- The project's checks: flat timing, scan shift simulation, the four-state reset check,
+  threshold share, utilization band, clock insertion and clock power, IR maps, combined IR,
+  bump feed points against the routed layout, pin orders, and the hand-off views with their
+  Liberty and constraint checks, each seen to fail on a bad input.
+- The hand-off set: `make views`, the pin tables in `doc/pins/`, the IR record and the
+  integration notes.
 
 Open:
-- Flat timing hold at FF on `host_wr_data` into tile 7 (above, and `signoff/pending` with the
-  attempts made).
-- The quadrant's full sign-off and `make signoff` end to end on this revision.
+- The release run wrote its figures to `runs/signoff.csv` (`--record`), so its `record` check
+  was not applicable there; the next `make signoff` without `SIGNOFF_FLAGS=--record` compares
+  against them. No such run was made.
 - The trunk did not lower the clock latency, which was its purpose in the plan: the tiles'
-  registers sit 32 ps later at SS than with the tree builder's own tree (`runs/quadrant_clock_trunk.rst`).
-  It balances the tiles and cut the top's hold buffers from 15,470 to 10,192.
-- Release 1.0 is not cut.
+  registers sit 30 ps later at SS than with the tree builder's own tree (`runs/quadrant_clock_trunk.rst`).
+  It balances the tiles and cut the top's hold buffers from 15,470 to 10,672.
+- Hold at FF is thin on the quadrant's own reading: +2.5 ps in func mode and +1.2 ps in shift
+  mode, from `host_cmd[279]` into tile 6, with 22 ps of hold uncertainty at the tiles' `clk`
+  pins, about 4 ps more than flat timing asks there (`runs/quadrant_runs17_18.rst`). Flat
+  timing's worst hold, +4.8 ps, is from the PHY write registers to `phy_wr_cw`, whose
+  reference-pin output delays the layout tool times differently from sign-off (integration
+  notes, Known limits).
+- Setup into the tiles gets no allowance for the derates that the tiles' views leave out
+  (specification, Clocking); flat timing checks it.
+- The typical-corner views are written but not signed off.
 
 ## Building and checking
 
@@ -109,18 +118,23 @@ by side (`tests/run_steps.sh`), and counts them:
 - the four-state reset check of both levels at RTL, shown failing on an RTL
   copy with one valid register left out of reset.
 
+On a fresh clone of 82ec258 with an empty home folder, `.ci/run` passed 10 of 10 steps in
+18 minutes.
+
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
 sign-off command on the tile and then on the quadrant, and runs flat timing,
 the scan shift simulation, the four-state reset check and the layout
 reports with their bad cases. It also holds the routed tile to its
 utilization band, compares the committed bump feed points with the routed
 quadrant, and adds the two levels' IR drop at 1.2 times the workload's power.
-It runs outside CI; on a fresh clone of 5ef7ce7 with `SIGNOFF_JOBS=12` it took
-153.7 minutes. `make views` writes the hand-off views of both levels, and
-`make pin-orders` the pin tables in `doc/pins/` (see `doc/integration.rst`).
-The stage targets of each level (`tile-*`, `quadrant-*`), and the tools that
-run each step, are listed in `tools/README.rst`. Build products go to
-`build/`, which may be a link to a cache folder and is never committed.
+It runs outside CI; on a fresh clone of 82ec258 with `SIGNOFF_JOBS=12` it took
+123.8 minutes. `make views` writes the hand-off views of both levels
+(1.9 minutes there), `make views-check` and `make views-sdc-check` compare
+them with the layouts' own timing, and `make pin-orders` writes the pin tables
+in `doc/pins/` (see `doc/integration.rst`). The stage targets of each level
+(`tile-*`, `quadrant-*`), and the tools that run each step, are listed in
+`tools/README.rst`. Build products go to `build/`, which may be a link to a
+cache folder and is never committed.
 
 The project needs these installed tools: the `signoff` command, which is
 the project's sign-off (only its SIGNOFF PASS counts as signed off); the
