@@ -55,6 +55,12 @@ What the run left out
 
 ``--record`` wrote the run's figures to ``runs/signoff.csv``, which is committed after the run, so
 the ``record`` check of both levels was not applicable in it; the quadrant's figures had changed
-from run 15's. A later ``make signoff`` without ``--record`` compares against them. The sign-off
+from run 15's. After the figures were committed, the quadrant's ``design``, ``bench``, ``size``,
+``routing``, ``power``, ``slack`` and ``record`` checks were run alone in the release clone,
+without ``--record``: ``record`` passed 12 of 12 items, on the 12 figures that those checks give;
+the other six (die, core and cell area, timed and excepted endpoints, exceptions and maximum
+delays) were not compared, and the tile's record was not run. The tile's recorded figures are
+the same as before the release run. A full ``make signoff`` without ``--record`` has not been
+run on the committed figures. The sign-off
 command's DRC ran on 44 of the tile's 216 windows and 377 of the quadrant's 1,885, as it draws
 them, and judged no marker in the 16 rules that stock blocks break too.

@@ -81,8 +81,9 @@ Closed:
 
 Open:
 - The release run wrote its figures to `runs/signoff.csv` (`--record`), so its `record` check
-  was not applicable there; the next `make signoff` without `SIGNOFF_FLAGS=--record` compares
-  against them. No such run was made.
+  was not applicable there. A partial sign-off of the quadrant afterwards compared 12 of its 18
+  figures against the committed ones and passed (`runs/release_1_0.rst`); a full `make signoff`
+  without `SIGNOFF_FLAGS=--record` has not been run against them.
 - The trunk did not lower the clock latency, which was its purpose in the plan: the tiles'
   registers sit 30 ps later at SS than with the tree builder's own tree (`runs/quadrant_clock_trunk.rst`).
   It balances the tiles and cut the top's hold buffers from 15,470 to 10,672.
