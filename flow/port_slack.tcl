@@ -1,30 +1,14 @@
 # Port slack of a routed level
 
 fconfigure stdout -buffering line
-set platform $::env(FLOW_HOME)/platforms/asap7
+source [file join [file dirname [info script]] libraries.tcl]
 set corner $::env(SLACK_CORNER)
-set process [dict get {slow SS typical TT fast FF} $corner]
 
 # Read one corner's libraries in the three thresholds, then the macros' views of the same corner
-foreach vt {RVT LVT SLVT} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
-    foreach family {SIMPLE AO OA} {
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_${process}_nldm_211120.lib.gz
-    }
-}
-foreach pattern $::env(SLACK_MACRO_LIBS) {
-    read_liberty [string map [list %corner% $corner] $pattern]
-}
+set process [read_corner_libraries $corner $::env(SLACK_MACRO_LIBS)]
 
 # Read the routed layout and its parasitics
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach lef $::env(SLACK_MACRO_LEFS) {
-    read_lef $lef
-}
+read_layout_abstracts $::env(SLACK_MACRO_LEFS)
 read_def $::env(SLACK_DEF)
 read_spef $::env(SLACK_SPEF)
 

@@ -1,23 +1,11 @@
 # Port timing of a routed level at one corner
 
 fconfigure stdout -buffering line
-set platform $::env(FLOW_HOME)/platforms/asap7
+source [file join [file dirname [info script]] libraries.tcl]
 set corner $::env(PORT_CORNER)
-set process [dict get {slow SS typical TT fast FF} $corner]
 
 # Read one corner's libraries in the three thresholds, then the macros' views of the same corner
-foreach vt {RVT LVT SLVT} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
-    foreach family {SIMPLE AO OA} {
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_${process}_nldm_211120.lib.gz
-    }
-}
-if {[info exists ::env(PORT_MACRO_LIBS)]} {
-    foreach pattern $::env(PORT_MACRO_LIBS) {
-        read_liberty [string map [list %corner% $corner] $pattern]
-    }
-}
+set process [read_corner_libraries $corner [optional_env PORT_MACRO_LIBS]]
 read_db $::env(PORT_DB)
 
 # Time the layout on its extracted wires with the views' constraints

@@ -1,11 +1,7 @@
 # Quadrant picture
 
-set platform $::env(FLOW_HOME)/platforms/asap7
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $::env(TILE_LEF)
+source [file join [file dirname [info script]] libraries.tcl]
+read_layout_abstracts $::env(TILE_LEF)
 read_def $::env(DEF)
 
 # Show cells, tiles and keep-outs, and the signal wires where PICTURE_WIRES is set, without the grid or names

@@ -1,21 +1,11 @@
 # Clock insertion and skew at one corner
 
-set platform $::env(FLOW_HOME)/platforms/asap7
+source [file join [file dirname [info script]] libraries.tcl]
 set corner $::env(CLOCK_CORNER)
-set process [dict get {slow SS fast FF} $corner]
 
 # Read one corner's libraries in the three thresholds, then the macros' views
-foreach vt {RVT LVT SLVT} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
-    foreach family {SIMPLE AO OA} {
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_${process}_nldm_211120.lib.gz
-    }
-}
-set macro_libs [expr {[info exists ::env(CLOCK_MACRO_LIBS)] ? $::env(CLOCK_MACRO_LIBS) : {}}]
-foreach lib $macro_libs {
-    read_liberty $lib
-}
+set macro_libs [optional_env CLOCK_MACRO_LIBS]
+set process [read_corner_libraries $corner $macro_libs]
 
 # Load the routed layout and its extracted wires
 read_db $::env(CLOCK_DB)

@@ -1,13 +1,7 @@
 # Placed timing and cell mix at the slow corner
 
-set platform $::env(FLOW_HOME)/platforms/asap7
-foreach vt {RVT LVT SLVT} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-}
+source [file join [file dirname [info script]] libraries.tcl]
+read_corner_libraries slow
 read_db $::env(LAYOUT_DB)
 read_sdc $::env(LAYOUT_SDC)
 source $platform/setRC.tcl

@@ -1,25 +1,11 @@
 # Stage timing at one corner
 
-set platform $::env(FLOW_HOME)/platforms/asap7
+source [file join [file dirname [info script]] libraries.tcl]
 set corner $::env(LAYOUT_CORNER)
 set stage $::env(LAYOUT_STAGE)
-set process [dict get {slow SS typical TT fast FF} $corner]
 
 # Read one corner's libraries in the three thresholds
-foreach vt {RVT LVT SLVT} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
-    foreach family {SIMPLE AO OA} {
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_${process}_nldm_211120.lib.gz
-    }
-}
-
-# Read the macros' views of the same corner
-if {[info exists ::env(LAYOUT_MACRO_LIBS)]} {
-    foreach pattern $::env(LAYOUT_MACRO_LIBS) {
-        read_liberty [string map [list %corner% $corner] $pattern]
-    }
-}
+read_corner_libraries $corner [optional_env LAYOUT_MACRO_LIBS]
 read_db $::env(LAYOUT_DB)
 
 # Estimate or extract the wires of the stage

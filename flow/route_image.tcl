@@ -1,10 +1,7 @@
 # Routed layout picture
 
-set platform $::env(FLOW_HOME)/platforms/asap7
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
+source [file join [file dirname [info script]] libraries.tcl]
+read_layout_abstracts
 read_def $::env(LAYOUT_DEF)
 
 # Show the upper routing layers and the straps, with the keep-out's blockage

@@ -1,25 +1,13 @@
 # Constraints view of one mode and corner
 
 fconfigure stdout -buffering line
-set platform $::env(FLOW_HOME)/platforms/asap7
+source [file join [file dirname [info script]] libraries.tcl]
 set corner $::env(VIEW_CORNER)
-set process [dict get {slow SS typical TT fast FF} $corner]
 set source_sdc $::env(VIEW_SDC)
 set layout $::env(VIEW_DB)
 
 # Read one corner's libraries in the three thresholds, then the macros' views of the same corner
-foreach vt {RVT LVT SLVT} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
-    foreach family {SIMPLE AO OA} {
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_${process}_nldm_211120.lib.gz
-    }
-}
-if {[info exists ::env(VIEW_MACRO_LIBS)]} {
-    foreach pattern $::env(VIEW_MACRO_LIBS) {
-        read_liberty [string map [list %corner% $corner] $pattern]
-    }
-}
+set process [read_corner_libraries $corner [optional_env VIEW_MACRO_LIBS]]
 read_db $layout
 
 # Time the routed layout on its extracted wires

@@ -1,17 +1,10 @@
 # Tile abstract and timing view
 
-set platform $::env(FLOW_HOME)/platforms/asap7
+source [file join [file dirname [info script]] libraries.tcl]
 set corner $::env(VIEW_CORNER)
-set process [dict get {slow SS typical TT fast FF} $corner]
 
 # Read one corner's libraries in the three thresholds
-foreach vt {RVT LVT SLVT} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
-    foreach family {SIMPLE AO OA} {
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_${process}_nldm_211120.lib.gz
-    }
-}
+read_corner_libraries $corner
 read_db $::env(VIEW_DB)
 
 # Write the abstract
