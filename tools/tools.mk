@@ -150,12 +150,12 @@ VIEWS_$(2) = $$(WORK_$(2))/views
 
 $(1)-views: $$(addprefix $$(VIEWS_$(2))/$(2),.lef _slow.lib _typical.lib _fast.lib .gds)
 
-$$(VIEWS_$(2))/$(2)_%.lib: $$(RESULTS_$(2))/6_final.gds constraints/$(2)_views.sdc flow/write_views.tcl
+$$(VIEWS_$(2))/$(2)_%.lib: $$(RESULTS_$(2))/6_final.gds constraints/$(2)_views.sdc flow/write_views.tcl flow/libraries.tcl
 	mkdir -p $$(@D)
 	VIEW_DB=$$(RESULTS_$(2))/6_final.odb VIEW_SDC=constraints/$(2)_views.sdc VIEW_CORNER=$$* VIEW_LIB=$$@ \
 	    $(PNR) -exit flow/write_views.tcl > $$(@D)/$(2)_$$*.log
 
-$$(VIEWS_$(2))/$(2).lef: $$(RESULTS_$(2))/6_final.gds flow/write_views.tcl
+$$(VIEWS_$(2))/$(2).lef: $$(RESULTS_$(2))/6_final.gds flow/write_views.tcl flow/libraries.tcl
 	mkdir -p $$(@D)
 	VIEW_DB=$$(RESULTS_$(2))/6_final.odb VIEW_CORNER=typical VIEW_LEF=$$@ \
 	    $(PNR) -exit flow/write_views.tcl > $$(@D)/$(2)_lef.log

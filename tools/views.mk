@@ -38,7 +38,7 @@ $$(VIEWS_DIR_$(1))/$(1)_%.spef: $$(call views_layout,$$(RESULTS_$(1))/6_final.gd
 # Write each mode's constraints at each corner, budgets resolved against the reference register's
 # arrival at that corner
 $$(VIEWS_DIR_$(1))/$(1)_%.sdc: $$(call views_layout,$$(RESULTS_$(1))/6_final.gds) \
-    $$(foreach mode,$$(VIEWS_MODES),constraints/$(1)_$$(mode).sdc) flow/write_view_sdc.tcl
+    $$(foreach mode,$$(VIEWS_MODES),constraints/$(1)_$$(mode).sdc) flow/write_view_sdc.tcl flow/libraries.tcl
 	$$(call views_session,VIEW_DB=$$(RESULTS_$(1))/6_final.odb \
 	    VIEW_SDC=constraints/$(1)_$$(word 1,$$(subst _, ,$$*)).sdc VIEW_CORNER=$$(word 2,$$(subst _, ,$$*)) \
 	    VIEW_MACRO_LIBS="$$(MACRO_LIBS_$(1))" VIEW_OUT=$$@,flow/write_view_sdc.tcl,$$(VIEWS_OUT)/logs/$(1)_$$*_sdc.log)
@@ -59,12 +59,12 @@ $(VIEWS_TILE_COPIES): $(VIEWS_DIR_ecc_tile)/%: $(call views_layout,$(TILE_VIEWS)
 
 # Write the quadrant's abstract, and one timing view a corner each in a session of its own
 $(VIEWS_DIR_ecc_quadrant)/ecc_quadrant.lef: $(call views_layout,$(RESULTS_ecc_quadrant)/6_final.gds) \
-    flow/write_quadrant_views.tcl
+    flow/write_quadrant_views.tcl flow/libraries.tcl
 	$(call views_session,VIEW_DB=$(RESULTS_ecc_quadrant)/6_final.odb VIEW_CORNER=typical \
 	    VIEW_MACRO_LIBS="$(MACRO_LIBS_ecc_quadrant)" VIEW_LEF=$@,flow/write_quadrant_views.tcl,$(VIEWS_OUT)/logs/ecc_quadrant_lef.log)
 
 $(VIEWS_DIR_ecc_quadrant)/ecc_quadrant_%.lib: $(call views_layout,$(RESULTS_ecc_quadrant)/6_final.gds $(TILE_VIEWS)/ecc_tile_%.lib) \
-    constraints/ecc_quadrant_views.sdc flow/write_quadrant_views.tcl
+    constraints/ecc_quadrant_views.sdc flow/write_quadrant_views.tcl flow/libraries.tcl
 	$(call views_session,VIEW_DB=$(RESULTS_ecc_quadrant)/6_final.odb VIEW_CORNER=$* VIEW_SDC=constraints/ecc_quadrant_views.sdc \
 	    VIEW_MACRO_LIBS="$(MACRO_LIBS_ecc_quadrant)" VIEW_LIB=$@,flow/write_quadrant_views.tcl,$(VIEWS_OUT)/logs/ecc_quadrant_$*_lib.log)
 
@@ -165,11 +165,11 @@ endef
 # $(1) top module
 define views_sdc_level
 $$(VIEWS_SDC_CHECK)/$(1)_%_source.tsv: $$(call views_layout,$$(RESULTS_$(1))/6_final.gds) \
-    $$(foreach mode,$$(VIEWS_MODES),constraints/$(1)_$$(mode).sdc) flow/port_slack.tcl
+    $$(foreach mode,$$(VIEWS_MODES),constraints/$(1)_$$(mode).sdc) flow/port_slack.tcl flow/libraries.tcl
 	mkdir -p $$(@D)
 	$$(call views_slack,$(1),$$(word 2,$$(subst _, ,$$*)),constraints/$(1)_$$(word 1,$$(subst _, ,$$*)).sdc,$$@)
 
-$$(VIEWS_SDC_CHECK)/$(1)_%_view.tsv: $$(VIEWS_DIR_$(1))/$(1)_%.sdc flow/port_slack.tcl
+$$(VIEWS_SDC_CHECK)/$(1)_%_view.tsv: $$(VIEWS_DIR_$(1))/$(1)_%.sdc flow/port_slack.tcl flow/libraries.tcl
 	mkdir -p $$(@D)
 	$$(call views_slack,$(1),$$(word 2,$$(subst _, ,$$*)),$$<,$$@)
 endef
