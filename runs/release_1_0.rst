@@ -59,8 +59,9 @@ from run 15's. After the figures were committed, the quadrant's ``design``, ``be
 ``routing``, ``power``, ``slack`` and ``record`` checks were run alone in the release clone,
 without ``--record``: ``record`` passed 12 of 12 items, on the 12 figures that those checks give;
 the other six (die, core and cell area, timed and excepted endpoints, exceptions and maximum
-delays) were not compared, and the tile's record was not run. The tile's recorded figures are
-the same as before the release run. A full ``make signoff`` without ``--record`` has not been
-run on the committed figures. The sign-off
-command's DRC ran on 44 of the tile's 216 windows and 377 of the quadrant's 1,885, as it draws
-them, and judged no marker in the 16 rules that stock blocks break too.
+delays) were not compared, and the tile's record was not run. The tile's recorded figures are the
+same as before the release run. A full ``make signoff`` without ``--record`` was run afterwards on
+05ce824, with the same layouts, and ``record`` passed at both levels
+(``runs/closing_signoff.rst``). The sign-off command's DRC ran on 44 of the tile's 216 windows and
+377 of the quadrant's 1,885, as it draws them, and judged no marker in the 16 rules that stock
+blocks break too.

@@ -41,9 +41,9 @@ quadrant_t2,2026-12-21,78fbd30,ecc_quadrant,route,0,0,-6.1,,0,4809.6,41721,,,wor
 quadrant_t3,2026-12-21,78fbd30,ecc_quadrant,cts,-49.6,,,,,,,,,working tree: bank roots and balance step; lock-up latches on the banks miss the half cycle into the next tile; not kept
 quadrant_t4,2026-12-21,fdcc573,ecc_quadrant,route,0,0,0.7,,0,4576.7,38788,,,working tree: latch roots amid their latches; 11110 hold buffers; flat hold -10.5 ps at FF on 607 host-input endpoints
 quadrant_t5,2026-12-21,fdcc573,ecc_quadrant,route,0,0,9.9,,0,4739.7,40956,,,working tree: t4 with a top hold margin of 20 ps; flat setup +4.8 ps at SS on host_rd_ready; not kept
-tile_run16,2026-12-21,030866d,ecc_tile,route,0,0,8.9,,0,8977.2,41933,52.5,,host inputs at a minimum input delay of -20 ps; flow extraction; setup +18.1 ps at SS
+tile_run16,2026-12-21,030866d,ecc_tile,route,0,0,8.9,,0,8977.2,41933,52.5,,host inputs at a minimum input delay of -20 ps; flow extraction; setup +18.1 ps at SS; built again in the closing run of 05ce824 (same DEF as the working tree); SIGNOFF PASS
 quadrant_run16,2026-12-21,030866d,ecc_quadrant,route,0,0,6.1,,0,4522.5,37954,,,designed trunk and bank balance on the run 16 tile; 10192 hold buffers; flat timing passes: setup +19.3 ps (func SS); hold +1.4 ps (func FF) and +0.3 ps (shift FF)
 quadrant_t6,2026-12-21,030866d,ecc_quadrant,route,0,0,4.8,,0,4711.0,40110,,,working tree: run 16 with a top hold margin of 20 ps; flat setup +10.4 ps; hold +3.5 ps; 12400 hold buffers; not kept
 quadrant_t7,2026-12-21,030866d,ecc_quadrant,route,0,0,7.0,,0,4633.3,39085,,,working tree: run 16 with the banks 11 ps after the tiles; flat setup +6.6 ps; hold -1.9 ps at FF; not kept
 quadrant_run17,2026-12-21,85ecac0,ecc_quadrant,route,0,0,3.5,,0,4575.1,38599,,0.9,tiles' clk pins at 22 ps hold uncertainty; 10845 hold buffers; flat with sign-off extraction setup +14.3 ps and hold +3.5 ps; sign-off failed clocks only (latch slew 66.7 ps at TT); not kept
-quadrant_run18,2026-12-21,82ec258,ecc_quadrant,route,0,0,2.0,,0,4577.0,38473,,0.6,run 17 with far latches moved to a nearer leaf; 10672 hold buffers; worst clock slew 39.2 ps at TT (flow extraction); flat with sign-off extraction setup +21.0 ps and hold +4.8 ps; built from 1c67fa2 and again in the release run of 82ec258 (same DEF); SIGNOFF PASS
+quadrant_run18,2026-12-21,82ec258,ecc_quadrant,route,0,0,2.0,,0,4577.0,38473,,0.6,run 17 with far latches moved to a nearer leaf; 10672 hold buffers; worst clock slew 39.2 ps at TT (flow extraction); flat with sign-off extraction setup +21.0 ps and hold +4.8 ps; built from 1c67fa2 and again in the release run of 82ec258 and the closing run of 05ce824 (same DEF); SIGNOFF PASS

@@ -11,15 +11,19 @@ and keeps each tile's error counts and first failing address. The tile
 
 ![Routed tile, with the TSV keep-out at its northeast corner](runs/ecc_tile_route.png)
 
-**Status: release 1.0, commit 82ec258.** One `make signoff` run on a fresh clone of
-82ec258 gave SIGNOFF PASS at both levels, and every project script in it passed
-(`runs/release_1_0.rst`, excerpt in `runs/signoff_end_to_end.txt`). What stays open
-is listed below, under What is closed and what is open.
+**Status: signed off, commit 05ce824.** One `make signoff` run on a fresh clone of
+05ce824, without `--record`, gave SIGNOFF PASS at both levels with the `record` check
+passed, and every project script in it passed (`runs/closing_signoff.rst`, excerpt in
+`runs/closing_signoff.txt`). Release 1.0 is commit 82ec258 (`runs/release_1_0.rst`);
+05ce824 builds the same layouts, byte for byte, and differs from it only in documents
+and in how the report and view scripts read the libraries. What stays open is listed
+below, under What is closed and what is open.
 
 The layouts are tile run 16 and quadrant run 18. Every figure below comes from the
-release run on 82ec258 unless its row names another run; later commits change only
-documents and records, not what the layouts are built from. For hand-off, read
-`doc/integration.rst`; the tools and which one runs each step are in `tools/README.rst`.
+release run on 82ec258 unless its row names another run; the closing run on 05ce824
+gave the same figures, and its `record` check compared them. Later commits change only
+documents and records. For hand-off, read `doc/integration.rst`; the tools and which
+one runs each step are in `tools/README.rst`.
 
 ## Targets and results
 
@@ -57,7 +61,8 @@ The routed tile is drawn in `runs/ecc_tile_route.png`, and the routed quadrant i
 and `runs/ecc_quadrant_VSS_ir.png`, read in `runs/ir_drop.rst`. The run records are
 `runs/quadrant_clock_trunk.rst` (the trunk and the outline), `runs/quadrant_runs17_18.rst`
 (hold into the tiles and the latches' clock slew), `runs/rtl_counter_change.rst` (the RTL
-change), `runs/release_1_0.rst` (the release run) and the table `runs/runs.csv`.
+change), `runs/release_1_0.rst` (the release run), `runs/closing_signoff.rst` (the run that compared the
+recorded figures) and the table `runs/runs.csv`.
 
 ## What is closed and what is open
 
@@ -78,12 +83,10 @@ Closed:
   Liberty and constraint checks, each seen to fail on a bad input.
 - The hand-off set: `make views`, the pin tables in `doc/pins/`, the IR record and the
   integration notes.
+- The `record` check: the closing run on 05ce824 compared every recorded figure of both levels
+  (19 of the tile's, 20 of the quadrant's) and passed.
 
 Open:
-- The release run wrote its figures to `runs/signoff.csv` (`--record`), so its `record` check
-  was not applicable there. A partial sign-off of the quadrant afterwards compared 12 of its 18
-  figures against the committed ones and passed (`runs/release_1_0.rst`); a full `make signoff`
-  without `SIGNOFF_FLAGS=--record` has not been run against them.
 - The trunk did not lower the clock latency, which was its purpose in the plan: the tiles'
   registers sit 30 ps later at SS than with the tree builder's own tree (`runs/quadrant_clock_trunk.rst`).
   It balances the tiles and cut the top's hold buffers from 15,470 to 10,672.
@@ -119,8 +122,8 @@ by side (`tests/run_steps.sh`), and counts them:
 - the four-state reset check of both levels at RTL, shown failing on an RTL
   copy with one valid register left out of reset.
 
-On a fresh clone of 82ec258 with an empty home folder, `.ci/run` passed 10 of 10 steps in
-18 minutes.
+On a fresh clone of 05ce824 with an empty home folder, `.ci/run` passed 10 of 10 steps in
+15 minutes.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
 sign-off command on the tile and then on the quadrant, and runs flat timing,
@@ -128,9 +131,9 @@ the scan shift simulation, the four-state reset check and the layout
 reports with their bad cases. It also holds the routed tile to its
 utilization band, compares the committed bump feed points with the routed
 quadrant, and adds the two levels' IR drop at 1.2 times the workload's power.
-It runs outside CI; on a fresh clone of 82ec258 with `SIGNOFF_JOBS=12` it took
-123.8 minutes. `make views` writes the hand-off views of both levels
-(1.9 minutes there), `make views-check` and `make views-sdc-check` compare
+It runs outside CI; on a fresh clone of 05ce824 with `SIGNOFF_JOBS=12` it took
+126.8 minutes. `make views` writes the hand-off views of both levels
+(2.6 minutes there), `make views-check` and `make views-sdc-check` compare
 them with the layouts' own timing, and `make pin-orders` writes the pin tables
 in `doc/pins/` (see `doc/integration.rst`). The stage targets of each level
 (`tile-*`, `quadrant-*`), and the tools that run each step, are listed in
