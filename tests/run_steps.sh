@@ -3,7 +3,7 @@
 # Each argument is "name=command", or "|" between chains of steps. Chains run side by side, and the
 # steps of one chain one after another in the order given, so a step may use what an earlier step of
 # its chain built. Every step runs, even after a failure, and the summary at the end counts them, in
-# the order given. A step whose name stands as a key in signoff/pending (a key without a colon, as
+# the order given. A step whose name stands as a key in tb/pending (a key without a colon, as
 # the project's own checks are listed) is a listed miss: it still runs and prints its result, and its
 # failure is counted apart without failing the run.
 set -u
@@ -26,7 +26,7 @@ done
 # Run step $1 and leave its status and time beside its log
 run_step() {
     local name=${names[$1]} command=${commands[$1]} listed=no status start
-    if grep -Eq "^$name([[:space:]]|$)" signoff/pending 2>/dev/null; then
+    if grep -Eq "^$name([[:space:]]|$)" tb/pending 2>/dev/null; then
         listed=yes
     fi
     rm -f "build/ci/$name.status" "build/ci/$name.seconds"
@@ -67,8 +67,8 @@ for index in "${!names[@]}"; do
     status=$(cat "build/ci/$name.status" 2>/dev/null || echo none)
     case $status in
         pass) passed=$((passed + 1)); text=pass ;;
-        pass-listed) passed=$((passed + 1)); text="pass, but signoff/pending still lists it as a miss" ;;
-        listed) missed=$((missed + 1)); text="listed miss (signoff/pending)" ;;
+        pass-listed) passed=$((passed + 1)); text="pass, but tb/pending still lists it as a miss" ;;
+        listed) missed=$((missed + 1)); text="listed miss (tb/pending)" ;;
         *) failed=$((failed + 1)); failures+=("$name"); text=FAIL ;;
     esac
     echo "=== step $name: $text in $(cat "build/ci/$name.seconds" 2>/dev/null || echo '?') s"

@@ -153,12 +153,12 @@ PyYAML, and Debian's `python3-matplotlib` for the IR maps; and, for
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | Quadrant testbench and its runs |
+| `tb/` | Quadrant testbench, its runs and the pending list (all three locked while a release that changes power, area or speed is open) |
 | `model/` | Python reference models and Murphi models of the ordering rules |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Floorplan, power grid, scan, placement, report and check scripts, and the flow's settings by level |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | Sign-off configurations, the locked limits, design descriptions and the pending list |
+| `signoff/` | Sign-off configurations, the locked limits and design descriptions |
 | `doc/` | Specification, interface, integration notes, design review and the generated pin tables |
 | `runs/` | Run table, run records, report excerpts and pictures |
 | `tests/` | The project's own checks (scan shift, reset X), their bad cases, and the CI step runner |
