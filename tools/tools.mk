@@ -5,6 +5,10 @@ SYNTH ?= gatesyn
 PNR ?= /usr/local/bin/laypnr
 OPENROAD ?= openroad
 
+# Commands of the four tools, for make prerequisites
+# The equivalence proof calls its checker by name in equiv_tile.sh, so the name is given here too.
+TOOL_COMMANDS = $(SYNTH) $(PNR) $(SIM) $(POPPY) eqcheck
+
 # Jobs of a sign-off run; its results do not depend on them
 SIGNOFF_JOBS ?= 8
 
