@@ -38,7 +38,7 @@ ci:
 	    "tile-place=$(MAKE) tile-place tile-place-def tile-place-report" \
 	    "tile-place-gate=$(MAKE) tile-place-gate tile-place-gate-bad" \
 	    "check-plan=$(MAKE) check-plan" \
-	    "script-checks=$(MAKE) quadrant-bumps-bad ir-combined-bad pin-orders-bad" \
+	    "script-checks=$(MAKE) quadrant-bumps-bad ir-combined-bad pin-orders-bad prerequisites-bad" \
 	    "tile-equiv=$(MAKE) tile-equiv tile-equiv-bad" \
 	    "tile-early=$(MAKE) tile-early" \
 	    "quadrant-early=$(MAKE) quadrant-early-synth"
@@ -132,9 +132,37 @@ quadrant-early-synth: $(QUADRANT_SYNTH)/ecc_quadrant.v
 
 .PHONY: quadrant-early-synth
 
+# Check the tools, the flow and the Python modules that make signoff needs
+PREREQUISITE_WORK ?= build/prereq_work
+PREREQUISITES = $(addprefix --command ,signoff $(TOOL_COMMANDS) $(OPENROAD) verilator python3) \
+    --path $(FLOW_HOME)/Makefile --path $(FLOW_HOME)/platforms/asap7 \
+    --module python3 yaml --module $(IR_PYTHON) matplotlib
+
+prerequisites:
+	tests/check_prerequisites.sh $(PREREQUISITES)
+
+# Show that a Python without matplotlib and a missing layout command are both named
+prerequisites-bad:
+	rm -rf $(PREREQUISITE_WORK) && mkdir -p $(PREREQUISITE_WORK)
+	printf '#!/bin/sh\ncase "$$*" in *matplotlib*) exit 1 ;; esac\nexec python3 "$$@"\n' > $(PREREQUISITE_WORK)/python
+	chmod +x $(PREREQUISITE_WORK)/python
+	@echo "prerequisites: a Python without matplotlib and a missing layout command must fail"
+	$(MAKE) --no-print-directory prerequisites IR_PYTHON=$(PREREQUISITE_WORK)/python \
+	    PNR=$(PREREQUISITE_WORK)/missing_layout_command 2>&1 | tee $(PREREQUISITE_WORK)/check.txt; \
+	    test $${PIPESTATUS[0]} -ne 0 || { echo "prerequisites: FAIL the missing items passed"; exit 1; }
+	grep -q "^prerequisites: MISSING python module matplotlib in $(PREREQUISITE_WORK)/python$$" \
+	    $(PREREQUISITE_WORK)/check.txt
+	grep -q "^prerequisites: MISSING command $(PREREQUISITE_WORK)/missing_layout_command$$" $(PREREQUISITE_WORK)/check.txt
+	grep -q "^prerequisites: FAIL .*command $(PREREQUISITE_WORK)/missing_layout_command.*python module matplotlib" \
+	    $(PREREQUISITE_WORK)/check.txt
+	@echo "prerequisites: the bad case failed and named both items"
+
+.PHONY: prerequisites prerequisites-bad
+
 # Rebuild both levels to GDS from a clean checkout, sign them off and run the project's own checks
-# The tile's sign-off must pass before the quadrant's, whose levels check reads it.
-signoff:
+# The tile's sign-off must pass before the quadrant's, whose levels check reads it. The
+# prerequisites come first, so that a missing tool stops the run before its first step.
+signoff: prerequisites
 	tests/run_steps.sh \
 	    "tile-layout=$(MAKE) tile-final tile-views tile-final-report tile-final-check" \
 	    "tile-signoff=$(MAKE) tile-signoff" \

@@ -113,8 +113,8 @@ by side (`tests/run_steps.sh`), and counts them:
   on a bad constraints file;
 - the floorplan and scan check on the placed tile (`flow/check_plan.py`),
   shown failing on a bad DEF and on a tile below the utilization band;
-- the bad cases of the bump feed-point comparison, the combined IR drop and
-  the pin-order tables;
+- the bad cases of the bump feed-point comparison, the combined IR drop, the
+  pin-order tables and the prerequisite check;
 - the equivalence proof of the placed tile against its RTL, shown failing on
   a netlist with one gate changed;
 - the sign-off command's early run on the placed tile and on the quadrant's
@@ -131,9 +131,11 @@ the scan shift simulation, the four-state reset check and the layout
 reports with their bad cases. It also holds the routed tile to its
 utilization band, compares the committed bump feed points with the routed
 quadrant, and adds the two levels' IR drop at 1.2 times the workload's power.
-It runs outside CI; on a fresh clone of 05ce824 with `SIGNOFF_JOBS=12` it took
-126.8 minutes. `make views` writes the hand-off views of both levels
-(2.6 minutes there), `make views-check` and `make views-sdc-check` compare
+Before its first step it checks every tool, the flow and the Python modules
+listed below (`make prerequisites`), and stops there, naming each one that is
+missing. It runs outside CI; on a fresh clone of 05ce824 with
+`SIGNOFF_JOBS=12` it took 126.8 minutes. `make views` writes the hand-off
+views of both levels (2.6 minutes there), `make views-check` and `make views-sdc-check` compare
 them with the layouts' own timing, and `make pin-orders` writes the pin tables
 in `doc/pins/` (see `doc/integration.rst`). The stage targets of each level
 (`tile-*`, `quadrant-*`), and the tools that run each step, are listed in
