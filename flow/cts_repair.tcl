@@ -10,6 +10,9 @@ report_clock_skew -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# Save the tree before any repair, for the hold census
+write_db $::env(RESULTS_DIR)/4_0_before_repair.odb
+
 # Free the delay cells that a level names for hold repair, and raise its cap on hold buffers
 if {[info exists ::env(HOLD_DELAY_CELLS)]} {
     unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
