@@ -45,6 +45,9 @@ libs="$(call flat_libs,$(3))"; \
 echo $$? > $(4).rc
 endef
 
+# Release 1.1's target for hold in flat timing, in ps
+FLAT_HOLD_TARGET ?= 5
+
 # Time every mode and corner, then tabulate
 flat-timing:
 	mkdir -p $(FLAT_BUILD)
@@ -53,7 +56,7 @@ flat-timing:
 	@$(call flat_session,func,fast,BC,$(FLAT_BUILD)/func_fast)
 	@$(call flat_session,shift,slow,WC,$(FLAT_BUILD)/shift_slow)
 	@$(call flat_session,shift,fast,BC,$(FLAT_BUILD)/shift_fast)
-	python3 flow/flat_timing_summary.py --reference "$(FLAT_TILE_REFERENCE)" \
+	python3 flow/flat_timing_summary.py --reference "$(FLAT_TILE_REFERENCE)" --hold-target $(FLAT_HOLD_TARGET) \
 	    --output $(FLAT_BUILD)/summary.txt $(foreach run,func_slow func_fast shift_slow shift_fast,$(FLAT_BUILD)/$(run))
 
 # Show that a tile left out of read_spef, or a wrong instance path, stops the run with its reason
@@ -67,6 +70,10 @@ flat-timing-bad:
 	@$(call flat_session,func,slow,WC,$(FLAT_BUILD)/bad_path,FLAT_TILE_PATHS="$(FLAT_BAD_TILES) u_tile[7]")
 	test "$$(cat $(FLAT_BUILD)/bad_path.rc)" != 0
 	grep -q "flat_timing: FAIL read_spef -path u_tile\[7\] .* stopped" $(FLAT_BUILD)/bad_path.log
-	@echo "flat-timing-bad: both cases fail as they must"
+	@echo "flat-timing-bad: the same sessions held to a hold target of 500 ps must fail"
+	! python3 flow/flat_timing_summary.py --reference "$(FLAT_TILE_REFERENCE)" --hold-target 500 \
+	    --output $(FLAT_BUILD)/bad_target.txt $(foreach run,func_slow func_fast shift_slow shift_fast,$(FLAT_BUILD)/$(run))
+	grep -q "func fast: hold slack .*, under the target of 500.0" $(FLAT_BUILD)/bad_target.txt
+	@echo "flat-timing-bad: every case fails as it must"
 
 .PHONY: flat-timing flat-timing-bad

@@ -58,7 +58,8 @@ $$(WORK_$(2))/cts.sha256: FORCE
 	rm -f $$@.new
 
 $$(WORK_$(2))/grt.sha256: FORCE
-	sed -n '/^# Global route$$$$/,/^# Detailed route$$$$/p' flow/$(2)/config.mk | sha256sum > $$@.new
+	{ $$(if $$(GRT_INPUTS_$(2)),sha256sum $$(GRT_INPUTS_$(2));) \
+	  sed -n '/^# Global route$$$$/,/^# Detailed route$$$$/p' flow/$(2)/config.mk | sha256sum; } > $$@.new
 	cmp -s $$@.new $$@ || mv $$@.new $$@
 	rm -f $$@.new
 
