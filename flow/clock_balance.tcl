@@ -189,4 +189,4 @@ foreach tile $tiles index {0 1 2 3 4 5 6 7} {
 }
 puts "clock_balance: $added delay buffers of $cell"
 
-source [file join [file dirname [info script]] cts_repair.tcl]
+source [file join [file dirname [info script]] repair_after_tree.tcl]

@@ -96,12 +96,13 @@ export CLOCK_LATCH_REACH = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/clock_balance.tcl
 export FUNCTIONAL_SDC = $(PROJECT_DIR)/constraints/ecc_quadrant_func.sdc
-export HOLD_SLACK_MARGIN = 10
 
 # The registers sit about 600 ps down the tree at SS, and 5% derates early and late then take about 60 ps
 # from hold at every port register, whose budget counts from the mean arrival with no minimum delay. The
-# delay cells, which the platform bars, pad those paths in fewer cells than buffers, and the cap on hold
-# buffers is raised, since the first repair stopped at the default 20% with 4,826 ends still short.
+# delay cells, which the platform bars, pad those paths in fewer cells than buffers. They are freed
+# around each hold repair alone (flow/hold_repair.tcl), so that no setup or design repair picks them.
+# The cap on hold buffers is raised, since the first repair stopped at the default 20% with 4,826 ends
+# still short.
 export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 export HOLD_BUFFER_PERCENT = 60
 
@@ -109,7 +110,27 @@ export HOLD_BUFFER_PERCENT = 60
 # flow times only the functional mode. Its hold is repaired behind the functional repair.
 export HOLD_MODE_SDCS = $(PROJECT_DIR)/constraints/ecc_quadrant_shift.sdc
 
+# Hold margins of the two repairs (ps), from trial runs read by sign-off after routing (release 1.1)
+# The repair behind the tree places most hold cells, in one pass with the largest delay cells, so it
+# takes the margin that the PHY input registers need after routing: with 18 ps in func mode they read
+# 23 ps at sign-off (run v1). Shift mode reads the port paths 1 to 3 ps worse, so its pass aims 3 ps
+# lower and pads only what the functional pass left. The repair after global routing only mends
+# misses (a margin just under 0), because at any margin of 0 or more the tool also pads every end that
+# meets it narrowly, for coupling that sign-off does not time: 1,000 to 1,500 cells a pass in trials.
+# The paths into the tiles read 5 to 10 ps better at global routing than at sign-off, so that repair
+# gives the tiles' clock pins TILE_HOLD_ALLOWANCE more hold uncertainty than the constraints (16 ps
+# gave host inputs +11.1 ps in func and +9.9 ps in shift mode at FF, run v1).
+export TREE_HOLD_MARGIN = 15
+export FUNCTIONAL_HOLD_EXTRA = 3
+export HOLD_SLACK_MARGIN = -0.001
+export TILE_HOLD_ALLOWANCE = 16
+
 # Global route
+# The flow's own repair after global routing frees no delay cells and reads the functional mode only,
+# so it is skipped, and the hook repairs slew, setup and then hold in every mode with the delay cells
+# freed for the hold repair alone, as after the tree.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/repair_after_grt.tcl
 
 # Detailed route
 # No metal fill, as in the tiles, since the keep-outs must stay bare.

@@ -1,0 +1,34 @@
+# Timing repair after global routing
+
+source [file join [file dirname [info script]] hold_repair.tcl]
+
+# Repair slew, capacitance and fanout on the global routes
+set before [instance_names]
+repair_design_helper
+report_new_cells "design repair" $before
+route_changed_nets
+
+# Repair setup at both corners, with the platform's bar on the delay cells
+estimate_parasitics -global_routing
+repair_setup
+route_changed_nets
+
+# Repair hold in every mode, with the delay cells freed for that repair alone
+repair_hold_in_modes -global_routing $::env(HOLD_SLACK_MARGIN) $::env(HOLD_SLACK_MARGIN) \
+    $::env(TILE_HOLD_ALLOWANCE)
+
+# Repair setup again where the padding took it, keeping every buffer
+estimate_parasitics -global_routing
+repair_setup -skip_buffer_removal
+route_changed_nets
+
+# Report the slack on the new routes
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+check_placement -verbose
+
+# Write the guides again, since the flow wrote them before this step
+write_guides $::env(RESULTS_DIR)/route.guide
