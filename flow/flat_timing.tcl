@@ -200,6 +200,7 @@ foreach pin [all_registers -clock_pins -rise_clock $reference_clock -edge_trigge
         fail "no rising $reference_clock arrival at $name"
     }
     dict set arrivals $name [expr {($early + $late) / 2.0}]
+    dict set edges $name [list $early $late]
 }
 if {![dict size $arrivals]} {
     fail "no top register is clocked by $reference_clock"
@@ -210,11 +211,44 @@ set reference [lindex $ranked 0 1]
 puts [format "flat_timing: reference %s at %.1f ps, mean of %d top registers %.1f ps" $reference \
     [dict get $arrivals $reference] [dict size $arrivals] $mean]
 
-# Read the whole constraints with that register as the budgets' reference
+# Write the port budgets as numbers from that register's arrival at this corner
+# Sign-off moves an input's arrival, or an output's required time, by the reference's late arrival in a
+# -max delay and its early one in a -min delay, and gives no reconvergence credit to a port path. The
+# layout tool, given the reference pin itself, takes the late arrival for a -min output delay and credits
+# the common clock path, which read the PHY write outputs about 40 ps worse at FF than sign-off.
+lassign [dict get $edges $reference] reference_early reference_late
+set lines {}
+set resolved 0
+set pattern {^(\s*)(set_input_delay|set_output_delay)\s+\{\*\}\$(\w+)\s+(-max|-min)\s+(-?[0-9.]+)\s+(.+)$}
+foreach line [split $text "\n"] {
+    if {[regexp {^\s*source\s+\S*/signoff/sdc\.tcl\s*$} $line]} continue
+    if {[regexp "^\\s*set\\s+(\\w+)\\s+\\\[at_mean_arrival $reference_clock\\\]\\s*\$" $line -> variable]} {
+        set budget_variable $variable
+        continue
+    }
+    if {[regexp $pattern $line -> indent command variable side budget targets]} {
+        if {![info exists budget_variable] || $variable ne $budget_variable} {
+            fail "$sdc: \$$variable is not set from at_mean_arrival in: $line"
+        }
+        set arrival [expr {$side eq "-max" ? $reference_late : $reference_early}]
+        set delay [expr {$command eq "set_input_delay" ? $budget + $arrival : $budget - $arrival}]
+        lappend lines [format "%s%s -clock %s %s %.3f %s" $indent $command $reference_clock $side $delay $targets]
+        incr resolved
+        continue
+    }
+    if {[regexp {at_mean_arrival|\{\*\}\$} $line]} {
+        fail "$sdc: no rule to resolve: $line"
+    }
+    lappend lines $line
+}
+if {!$resolved} {
+    fail "$sdc: no port delay was resolved"
+}
+puts [format "flat_timing: %d port delays resolved from %s, early %.1f ps, late %.1f ps" $resolved $reference \
+    $reference_early $reference_late]
 set budget_sdc [file join $build $::env(FLAT_MODE)_$::env(FLAT_CORNER)_budgets.sdc]
 set file [open $budget_sdc w]
-puts -nonewline $file [string map [list "\[at_mean_arrival $reference_clock\]" \
-    "\[list -clock $reference_clock -reference_pin \[get_pins {$reference}\]\]"] $text]
+puts -nonewline $file [join $lines "\n"]
 close $file
 set ::clock_tree_built 1
 puts "flat_timing: reading $sdc with its budgets counted from $reference"

@@ -102,6 +102,8 @@ def main():
     parser.add_argument("stems", nargs="+", help="session logs without .log")
     parser.add_argument("--reference", default="", help="the tile's sign-off report.json")
     parser.add_argument("--output", required=True)
+    parser.add_argument("--hold-target", type=float, default=0.0,
+                        help="least hold slack in ps that every run must show")
     args = parser.parse_args()
 
     runs = [parse(stem) for stem in args.stems]
@@ -135,9 +137,10 @@ def main():
         out.append(f"{name:<12} {run['setup'][0]:>9.1f} {run['setup'][1]:>12.1f} {run['setup'][2]:>8} "
                    f"{run['hold'][0]:>9.1f} {run['hold'][1]:>12.1f} {run['hold'][2]:>8} "
                    f"{tile_missing:>10} {top_missing:>9} {run['unconstrained']:>9} {run['seconds']:>6}")
-        for check in ("setup", "hold"):
-            if run[check][0] < 0:
-                failures.append(f"{name}: {check} slack {run[check][0]:.1f}")
+        if run["setup"][0] < 0:
+            failures.append(f"{name}: setup slack {run['setup'][0]:.1f}")
+        if run["hold"][0] < args.hold_target:
+            failures.append(f"{name}: hold slack {run['hold'][0]:.1f}, under the target of {args.hold_target:.1f}")
         for note in run["notes"]:
             if note not in notes:
                 notes.append(note)
