@@ -33,13 +33,13 @@ proc report_new_cells {label before} {
 }
 
 # Repair setup at both corners without a hold margin
-# The setup repair also pads any end that falls under the hold margin, with the delay cells barred,
-# so the margin is left to the hold repair.
-proc repair_setup {args} {
+# The margin is left to the hold repair. The setup repair still pads every end that misses hold, with
+# plain buffers since the delay cells are barred (30 to 40 cells at global routing in trials).
+proc repair_setup {} {
     set margin $::env(HOLD_SLACK_MARGIN)
     unset ::env(HOLD_SLACK_MARGIN)
     set before [instance_names]
-    repair_timing_helper -setup {*}$args
+    repair_timing_helper -setup
     report_new_cells "setup repair" $before
     set ::env(HOLD_SLACK_MARGIN) $margin
 }
@@ -95,6 +95,25 @@ proc raise_tile_hold_uncertainty {sdc allowance} {
     error "hold_repair: $sdc sets no hold uncertainty at the tiles' clock pins"
 }
 
+# Raise the setup uncertainty at the tiles' clock pins for the repair alone
+# The tiles' views leave the 5% derates out of each input's path inside the tile. Bits 38 and 39 of
+# each tile's host_cmd reach front.closed through an OR4 and an OA21, and flat timing read that setup
+# 50.7 ps worse than the quadrant's own timing, where a hold buffer of 30 ps at SS had been put on it
+# (trial run rc3). Setup into the tiles is therefore guarded by TILE_SETUP_GUARD in every repair that
+# can pad a path into them, and the constraints are read again after it.
+proc guard_tile_setup {sdc guard} {
+    set file [open $sdc]
+    set text [read $file]
+    close $file
+    if {![regexp -line {^\s*set_clock_uncertainty\s+-setup\s+(-?[0-9.]+)\s+\[get_clocks} $text -> uncertainty]} {
+        error "hold_repair: $sdc sets no setup uncertainty on its clock"
+    }
+    if {![info exists ::quadrant_tile_clock_pins]} {
+        error "hold_repair: $sdc names no tile clock pins"
+    }
+    set_clock_uncertainty -setup [expr {$uncertainty + $guard}] $::quadrant_tile_clock_pins
+}
+
 # Legalize the cells that a repair placed or resized, and route their nets again after global routing
 proc route_changed_nets {} {
     if {![grt::have_routes]} {
@@ -124,13 +143,17 @@ proc repair_hold_in_modes {parasitics functional_margin other_margin tile_allowa
     foreach sdc $modes {
         set functional [expr {$sdc eq $::env(FUNCTIONAL_SDC)}]
         set margin [expr {$functional ? $functional_margin : $other_margin}]
+        set allowance [expr {$functional ? $tile_allowance : 0}]
         set sizing [expr {$functional ? {} : {-skip_size_down}}]
         read_mode_constraints $sdc $parasitics
         resolve_output_hold $sdc
         puts "hold_repair: hold in [file tail $sdc]"
         report_worst_slack -min -digits 1
-        raise_tile_hold_uncertainty $sdc $tile_allowance
-        puts "hold_repair: $tile_allowance ps more hold uncertainty at the tiles' clock pins, margin $margin ps"
+        raise_tile_hold_uncertainty $sdc $allowance
+        if {$functional} {
+            guard_tile_setup $sdc $::env(TILE_SETUP_GUARD)
+        }
+        puts "hold_repair: $allowance ps more hold uncertainty at the tiles' clock pins, margin $margin ps"
         report_worst_slack -min -digits 1
         report_tns -min -digits 1
 

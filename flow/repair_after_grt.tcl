@@ -8,19 +8,16 @@ repair_design_helper
 report_new_cells "design repair" $before
 route_changed_nets
 
-# Repair setup at both corners, with the platform's bar on the delay cells
-estimate_parasitics -global_routing
+# Repair setup at both corners, with the platform's bar on the delay cells, on the functional
+# constraints with the guard into the tiles
+read_mode_constraints $::env(FUNCTIONAL_SDC) -global_routing
+guard_tile_setup $::env(FUNCTIONAL_SDC) $::env(TILE_SETUP_GUARD)
 repair_setup
 route_changed_nets
 
 # Repair hold in every mode, with the delay cells freed for that repair alone
 repair_hold_in_modes -global_routing $::env(HOLD_SLACK_MARGIN) $::env(HOLD_SLACK_MARGIN) \
     $::env(TILE_HOLD_ALLOWANCE)
-
-# Repair setup again where the padding took it, keeping every buffer
-estimate_parasitics -global_routing
-repair_setup -skip_buffer_removal
-route_changed_nets
 
 # Report the slack on the new routes
 estimate_parasitics -global_routing

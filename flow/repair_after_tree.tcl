@@ -16,6 +16,7 @@ report_worst_slack -min -digits 1
 write_db $::env(RESULTS_DIR)/4_0_before_repair.odb
 
 # Repair setup at both corners, with the platform's bar on the delay cells
+guard_tile_setup $::env(FUNCTIONAL_SDC) $::env(TILE_SETUP_GUARD)
 repair_setup
 
 # Repair hold in every mode, with the delay cells freed for that repair alone

@@ -113,17 +113,22 @@ export HOLD_MODE_SDCS = $(PROJECT_DIR)/constraints/ecc_quadrant_shift.sdc
 # Hold margins of the two repairs (ps), from trial runs read by sign-off after routing (release 1.1)
 # The repair behind the tree places most hold cells, in one pass with the largest delay cells, so it
 # takes the margin that the PHY input registers need after routing: with 18 ps in func mode they read
-# 23 ps at sign-off (run v1). Shift mode reads the port paths 1 to 3 ps worse, so its pass aims 3 ps
+# +11.7 ps at sign-off (run g2). Shift mode reads the port paths 1 to 3 ps worse, so its pass aims 3 ps
 # lower and pads only what the functional pass left. The repair after global routing only mends
 # misses (a margin just under 0), because at any margin of 0 or more the tool also pads every end that
 # meets it narrowly, for coupling that sign-off does not time: 1,000 to 1,500 cells a pass in trials.
-# The paths into the tiles read 5 to 10 ps better at global routing than at sign-off, so that repair
-# gives the tiles' clock pins TILE_HOLD_ALLOWANCE more hold uncertainty than the constraints (16 ps
-# gave host inputs +11.1 ps in func and +9.9 ps in shift mode at FF, run v1).
+# Before routing the layout tool puts the tiles' clk pins too early against the reference register,
+# and read hold from host_cmd into tile 6 18 ps better than sign-off, so the functional pass after
+# global routing gives the tiles' clock pins TILE_HOLD_ALLOWANCE more hold uncertainty than the
+# constraints. That padding is capped by TILE_SETUP_GUARD (flow/hold_repair.tcl): host_cmd bits 38 and
+# 39 into each tile meet hold and flat setup in a narrow window, and without the guard flat setup fell
+# to -3.4 ps (run rc3). With both, the host inputs read +3.4 ps in func and +2.8 ps in shift mode at FF
+# and flat setup +4.5 ps (run g2), below the +5 ps target for hold (listed in tb/pending).
 export TREE_HOLD_MARGIN = 15
 export FUNCTIONAL_HOLD_EXTRA = 3
 export HOLD_SLACK_MARGIN = -0.001
-export TILE_HOLD_ALLOWANCE = 16
+export TILE_HOLD_ALLOWANCE = 21
+export TILE_SETUP_GUARD = 55
 
 # Global route
 # The flow's own repair after global routing frees no delay cells and reads the functional mode only,
