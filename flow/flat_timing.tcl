@@ -219,14 +219,14 @@ puts [format "flat_timing: reference %s at %.1f ps, mean of %d top registers %.1
 lassign [dict get $edges $reference] reference_early reference_late
 set lines {}
 set resolved 0
-set pattern {^(\s*)(set_input_delay|set_output_delay)\s+\{\*\}\$(\w+)\s+(-max|-min)\s+(-?[0-9.]+)\s+(.+)$}
+set delay_pattern {^(\s*)(set_input_delay|set_output_delay)\s+\{\*\}\$(\w+)\s+(-max|-min)\s+(-?[0-9.]+)\s+(.+)$}
 foreach line [split $text "\n"] {
     if {[regexp {^\s*source\s+\S*/signoff/sdc\.tcl\s*$} $line]} continue
     if {[regexp "^\\s*set\\s+(\\w+)\\s+\\\[at_mean_arrival $reference_clock\\\]\\s*\$" $line -> variable]} {
         set budget_variable $variable
         continue
     }
-    if {[regexp $pattern $line -> indent command variable side budget targets]} {
+    if {[regexp $delay_pattern $line -> indent command variable side budget targets]} {
         if {![info exists budget_variable] || $variable ne $budget_variable} {
             fail "$sdc: \$$variable is not set from at_mean_arrival in: $line"
         }
