@@ -678,6 +678,99 @@ tiles' registers close to that mean at both corners, so the tile's own
 budgets hold across the boundary. Port registers must stay within sign-off's skew
 window around the mean, so neither level may skew them for timing.
 
+Sign-off resolves each port budget against one reference register, the top
+register nearest that mean. The table gives the arrival of the reference that
+each kind of delay counts from, as sign-off's timer reads it at each corner.
+Flat timing and the hand-off views write the same numbers for their corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Delay
+     - Counts from
+     - Reconvergence credit
+   * - Input, ``-max``
+     - the reference's late arrival
+     - none
+   * - Input, ``-min``
+     - the reference's early arrival
+     - none
+   * - Output, ``-max``
+     - the reference's late arrival
+     - none
+   * - Output, ``-min``
+     - the reference's early arrival
+     - none
+
+Hold at the top
+~~~~~~~~~~~~~~~
+
+The top's hold padding comes from the port budgets. The top's registers are
+clocked about 643 ps after ``mclk`` at SS and 418 ps at FF, and with minimum
+port delays of 0 the 5% derates on that latency set the hold need of every port
+path. Before any repair, the 2,248 PHY input registers miss hold at FF by up to
+62 ps in ``func`` and 65 ps in ``shift`` mode, and every other class of path
+meets it. Release 1.0 padded them with 10,672 hold buffers, 2,718 of them on
+the PHY write outputs, which never needed them.
+
+The layout repairs hold as follows. No constraint, uncertainty, derate or
+budget is changed for it, and no exception is added.
+
+* After the clock tree and again after global routing, setup is repaired
+  first with the kit's hold cells (HB1xp67 to HB4xp67) barred. Hold is then
+  repaired alone, with the hold cells freed for that repair only, in ``func``
+  mode and then in ``shift`` mode (``flow/hold_repair.tcl``). The ``shift``
+  pass may not size cells down, because it times the functional paths against
+  the 10 ns ``scan_clk`` and cannot see their setup.
+* The repair after the tree places most cells, in one pass with the largest
+  delay cells. It aims at 18 ps in ``func`` and 15 ps in ``shift`` mode on its
+  own reading, since ``shift`` reads the port paths 1 to 3 ps worse.
+* The repair after global routing repairs setup first and then hold, and the
+  hold repair mends misses only. At a margin of 0 or more
+  the layout tool also pads every end that meets it narrowly, for coupling that
+  sign-off does not time, which cost 1,000 to 1,500 cells a pass in trials.
+* The layout tool estimates the clock trunk too fast before routing. On the
+  routed quadrant, its placement estimate put the tiles' ``clk`` pins 41 ps
+  early at FF and the reference register 24 ps early, and so read hold from
+  ``host_cmd`` into tile 6 at +22.6 ps where the extracted wires give +4.4 ps.
+  The functional pass after global routing therefore gives the tiles' ``clk``
+  pins 21 ps more hold uncertainty than the constraints (``TILE_HOLD_ALLOWANCE``).
+  The ``shift`` pass gets none, so that it does not pad the host inputs, whose
+  setup it cannot see.
+* Setup into the tiles is guarded in every repair that can pad a path into
+  them. The tiles' views leave the 5% derates out of each input's path inside
+  the tile, and bits 38 and 39 of each tile's ``host_cmd`` reach
+  ``front.closed`` through an OR4 and an OA21, so flat timing read their setup
+  50.7 ps worse than the quadrant's own timing. The repairs give the tiles'
+  ``clk`` pins 55 ps more setup uncertainty (``TILE_SETUP_GUARD``). Those two
+  bits meet hold and flat setup in a window of a few picoseconds, and with the
+  guard their hold reads +3.4 ps in ``func`` and +2.8 ps in ``shift`` mode at
+  FF, under the +5 ps target, which stays open.
+* The layout tool counts a ``-min`` output delay from the reference's late
+  arrival and credits the common clock path, and read the PHY write outputs
+  about 42 ps worse at FF than sign-off (``phy_wr_cw``, +4.6 ps against
+  +46.2 ps on release 1.0's routed layout). For each hold pass, each ``-min``
+  output delay is set again as a number, the budget less the reference's early
+  arrival at FF in that mode, from the tree of that stage. These numbers and
+  the raised uncertainty live only in the repair's session. At SS they read the
+  outputs' hold looser than sign-off does, where the outputs keep more than
+  40 ps.
+
+The clock latency is not changed in this release. The port buffer and mux take
+about 102 ps and the trunk about 328 ps at SS (55 ps and 234 ps at FF), and
+100 ps less at SS would take about 3 ps off each PHY input's hold need at FF.
+A change there also moves the tiles and the banks together, and the bank
+balance would need a flat setup run.
+
+The targets of release 1.1 are hold at FF of at least +5 ps at the quadrant in
+both modes, on sign-off's reading and in flat timing, at most 8,000 hold
+buffers at the top, and less power under the virus workload than release 1.0's
+135.83 mW, with every target of release 1.0 held. Where the margin and the
+count conflict, the margin wins. The hold and power targets are goals of the
+quadrant's sign-off configuration, ``make flat-timing`` holds flat hold to
++5 ps, and ``make quadrant-census`` holds the count.
+
 
 Port budgets
 ------------
