@@ -171,7 +171,7 @@ signoff: prerequisites
 	    "flat-timing=$(MAKE) flat-timing flat-timing-bad" \
 	    "scan-shift=$(MAKE) scan-shift-tile scan-shift-quadrant scan-shift-bad" \
 	    "reset-x=$(MAKE) xprop xprop-bad" \
-	    "reports=$(MAKE) tile-reports quadrant-reports reports-bad" \
+	    "reports=$(MAKE) tile-reports quadrant-reports quadrant-census quadrant-latency quadrant-power-classes reports-bad" \
 	    "ir-combined=$(MAKE) ir-combined ir-combined-bad"
 
 .PHONY: signoff

@@ -4,19 +4,19 @@ ecc_quadrant,bench_read_latency_cycles,3
 ecc_quadrant,bench_throughput_gbps,281.63
 ecc_quadrant,bench_virus_end_ns,3764.6
 ecc_quadrant,bench_virus_start_ns,2090.2
-ecc_quadrant,cell_area_um2,4577.03
+ecc_quadrant,cell_area_um2,4306.83
 ecc_quadrant,core_area_um2,182077
 ecc_quadrant,die_area_um2,185470
 ecc_quadrant,excepted_endpoints,4
 ecc_quadrant,exceptions,10
-ecc_quadrant,hold_slack_ns,0.001163
+ecc_quadrant,hold_slack_ns,0.002815
 ecc_quadrant,max_delays_ns,0.909
 ecc_quadrant,period_ns,0.909
-ecc_quadrant,power_mw,135.83
-ecc_quadrant,setup_slack_ns,0.041899
+ecc_quadrant,power_mw,134.619
+ecc_quadrant,setup_slack_ns,0.055678
 ecc_quadrant,synth_cells,15971
 ecc_quadrant,timed_endpoints,43028
-ecc_quadrant,wire_length_um,187414
+ecc_quadrant,wire_length_um,183204
 ecc_tile,bench_masked_write_interval_cycles,6.49
 ecc_tile,bench_read_latency_cycles,3
 ecc_tile,bench_throughput_gbps,281.63
