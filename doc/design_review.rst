@@ -9,9 +9,13 @@ worked further cases through it, row 12 from the cycle-by-cycle count of the mer
 specification, row 13 from the quadrant's first sign-off run, and row 14 from
 the quadrant's shift-mode hold misses. Rows 15 and 16 come from the review of
 the plan's change at RTL freeze (the designed clock trunk and the 52% outline),
-and rows 17 to 23 from a review of the trunk's proposal by one reviewer who was
+rows 17 to 23 from a review of the trunk's proposal by one reviewer who was
 given only the requirements, the specification's clock section and the
-proposal.
+proposal. Rows 24 to 28 come from the review of the plan's change for
+release 1.1 (hold margin and hold cells at the top), and rows 29 to 37 from a
+review of that release's proposed change to the specification's Clocking
+section, by one reviewer given only the requirements, that section and the
+proposal. Row 35 was found in the trial runs of that release.
 
 The eleven testbench runs pass on the RTL, and so do the self-tests of the
 reference models (``model/ecc_code.py``, ``model/ecc_stream.py``) and the
@@ -263,3 +267,133 @@ in full once (the run records in ``runs/``).
      - The run record gives figures by path class, corner and mode, before
        and after.
      - Record of the trunk, runs 15 and 16
+   * - 24
+     - The hold cells were already freed for the repair after the tree, so
+       that lever was counted twice. Only the repair after global routing,
+       which applied the platform's bar again, could gain: its 5,714 buffers
+       of release 1.0 were BUFx2 and BUFx4. The cells were also freed before
+       a repair that fixed setup too.
+     - Serious
+     - The hold cells are freed at both repairs, each time around a repair
+       that fixes hold alone (``flow/hold_repair.tcl``).
+     - Run record of release 1.1: hold cells by stage, class and cell, and
+       the cells that the setup and design repairs placed
+   * - 25
+     - A cap of 5,300 hold buffers and +5 ps of hold at FF could not both
+       hold, and the worst flat class (PHY write registers to ``phy_wr_cw``)
+       never crosses the tile boundary.
+     - Serious
+     - The cap is 8,000. The margin comes first. The PHY write outputs are
+       repaired as sign-off times them.
+     - Release run: hold at FF at the quadrant and in flat timing, both
+       modes, and the hold-buffer count
+   * - 26
+     - Padding moved into the tile outgrows the 14 ps allowance at the
+       tiles' ``clk`` pins.
+     - Serious
+     - No padding moves into the tile, which is unchanged, and both
+       allowances stay.
+     - Flat timing on the host and PHY inputs into the tiles, both modes, at
+       FF (release run)
+   * - 27
+     - A lower tile insertion moves every bank's target, and the bank delay
+       comes in 30 to 40 ps steps.
+     - Serious
+     - The tile's tree and the bank balance are not changed. Latency is not
+       lowered in this release.
+     - Flat setup at SS on host inputs, R0 to R1 and the PHY write paths
+       (release run)
+   * - 28
+     - Shift-mode hold was repaired only after the tree.
+     - Minor
+     - Shift-mode hold is repaired after the tree and after global routing.
+     - Sign-off ``slack`` in both modes at FF (release run)
+   * - 29
+     - The ``shift`` pass times the functional paths against the 10 ns
+       ``scan_clk``, so the padding it places looks free, and nothing
+       repaired or checked setup after it.
+     - Serious
+     - The functional pass comes first, with its setup in view, and aims
+       3 ps higher after the tree. The ``shift`` pass sizes no cell down,
+       mends only misses after global routing, and gets no allowance at the
+       tiles. Run x4, which padded ``shift`` first, read setup -19.3 ps at
+       global routing and -0.7 ps at sign-off.
+     - Setup at SS after each pass in the release record, sign-off ``slack``
+       and flat setup at SS on the host inputs (release run)
+   * - 30
+     - Every hold target was at FF. The 14 ps allowance at the tiles'
+       ``clk`` pins was sized at FF and is 1.6 to 8 ps short at SS, where
+       the tile's insertion is about 225 ps.
+     - Serious
+     - Sign-off's ``slack`` reads hold at SS in both modes, and flat timing
+       reads it at SS in both modes with the tiles' own cells. Both keep
+       more than 27 ps at SS, which covers the shortfall. The allowance and
+       the FF targets stay as the plan gives them.
+     - Sign-off hold at SS in both modes and flat hold at SS (release run)
+   * - 31
+     - The proposal moved the output hold reference from the mean to the
+       early arrival without saying so, and did not say which arrival flat
+       timing uses for each kind of delay.
+     - Serious
+     - The reference is still the register nearest the mean. The
+       specification's Clocking section now gives the arrival that each kind
+       of delay counts from, as sign-off's timer reads it: OpenROAD read
+       ``phy_wr_cw`` at +46.2 ps on release 1.0's layout, counted from the
+       early arrival without credit. No budget changes. Flat timing writes
+       the same numbers for its corner.
+     - ``phy_wr_cw`` and ``host_cmd`` read by sign-off and by flat timing
+       (release run)
+   * - 32
+     - A numeric output delay is right for one corner, mode and stage only,
+       and must not reach the hand-off constraints.
+     - Serious
+     - Each hold pass computes the number for its own mode from the tree of
+       its stage, at FF, and prints it. The numbers live in the repair's
+       session alone. At SS they read the outputs looser than sign-off, where
+       the outputs keep more than 40 ps.
+     - The repair logs of the release run, and sign-off hold at SS on the
+       outputs
+   * - 33
+     - The margins were not stated, and release 1.0's 7.5 ps gap no longer
+       applied once the host inputs were padded too.
+     - Serious
+     - The margins are stated in the quadrant's settings with the trial runs
+       behind them. The gap was measured again: before routing the layout
+       tool read hold from ``host_cmd`` into tile 6 18 ps better than
+       sign-off, because it puts the tiles' ``clk`` pins too early.
+     - Trial runs x3 to p2 and the release run (release record)
+   * - 34
+     - The 8,000 cap left little room once the outputs' 2,718 buffers were
+       gone, and the power target rests on the same count.
+     - Serious
+     - Measured: 7,127 hold buffers with the PHY input registers at
+       +11.7 ps. Power is read as in release 1.0, by sign-off at TT under
+       the workload's activity. The margin would have won over the count,
+       but the conflict that stopped it was with flat setup (row 35).
+     - Hold-buffer count and sign-off ``power`` (release run)
+   * - 35
+     - (Found in the trial runs.) Bits 38 and 39 of each tile's ``host_cmd``
+       meet hold at the quadrant and setup in flat timing in a window of a
+       few picoseconds, because the tiles' views read their setup into
+       ``front.closed`` about 50 ps better than flat timing.
+     - Serious
+     - The repairs guard setup into the tiles by 55 ps. The hold target of
+       +5 ps at the quadrant stays open at +3.4 ps in ``func`` and +2.8 ps in
+       ``shift`` mode: every trial that met it broke flat setup (rc3,
+       m1, m2, p1, p2: -3.4 to -14.3 ps). A fix needs the tile's view to
+       carry the derates of its inputs' paths, or a faster ``front.closed``
+       path in the tile.
+     - Sign-off ``slack`` and flat timing (release run), ``tb/pending``
+   * - 36
+     - The latency lever was counted at SS. 100 ps at SS is about 65 ps at
+       FF, worth 3.3 ps of each PHY input's hold need.
+     - Minor
+     - Restated in the specification. The latency is not changed in this
+       release.
+     - Latency breakdown of release 1.0 and 1.1 (release record)
+   * - 37
+     - Fewer cells raise the threshold share.
+     - Minor
+     - The share is measured. The hold cells that the repairs placed are RVT
+       but for one LVT buffer.
+     - ``flow/report_cells.py`` on the routed quadrant (release run)

@@ -405,12 +405,17 @@ The views and analyses leave out the following.
   quadrant's constraints give the tiles' ``clk`` pins 22 ps of hold
   uncertainty, and flat timing across the hierarchy, with the budgets counted
   from the top's registers as in the quadrant's own constraints, is run as a
-  separate check. Setup into a tile reads about 12 ps better at SS from the
-  views than flat, and has no allowance. The latest flat result is in the
-  README, section Targets and results.
-* Hold at FF is the quadrant's thinnest margin on its own reading: +1.2 ps in
-  shift mode and +2.5 ps in func mode from ``host_cmd`` into tile 6 (release
-  1.0), with the 22 ps at the tiles' pins. A host controller whose
+  separate check. Setup into a tile reads better at SS from the views than
+  flat, because the views leave the derates out of each input's path inside
+  the tile: about 12 ps on most inputs and 50.7 ps on bits 38 and 39 of
+  ``host_cmd``, which reach ``front.closed`` (release 1.1 record). The
+  constraints give it no allowance. The top's layout repairs guard it by
+  55 ps, and flat timing checks it. The latest flat result is in the README,
+  section Targets and results.
+* Hold at FF is the quadrant's thinnest margin on its own reading: +2.8 ps in
+  shift mode and +3.4 ps in func mode from ``host_cmd`` bit 38 into tile 7
+  (release 1.1), with the 22 ps at the tiles' pins. Those bits meet hold and
+  flat setup in a window of a few picoseconds. A host controller whose
   ``host_*`` outputs change sooner after the clock than the budgets' minimum
   of 0 ps takes that margin first.
 * The two flip-flops of the reset synchronizer are on no chain.

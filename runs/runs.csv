@@ -47,3 +47,20 @@ quadrant_t6,2026-12-21,030866d,ecc_quadrant,route,0,0,4.8,,0,4711.0,40110,,,work
 quadrant_t7,2026-12-21,030866d,ecc_quadrant,route,0,0,7.0,,0,4633.3,39085,,,working tree: run 16 with the banks 11 ps after the tiles; flat setup +6.6 ps; hold -1.9 ps at FF; not kept
 quadrant_run17,2026-12-21,85ecac0,ecc_quadrant,route,0,0,3.5,,0,4575.1,38599,,0.9,tiles' clk pins at 22 ps hold uncertainty; 10845 hold buffers; flat with sign-off extraction setup +14.3 ps and hold +3.5 ps; sign-off failed clocks only (latch slew 66.7 ps at TT); not kept
 quadrant_run18,2026-12-21,82ec258,ecc_quadrant,route,0,0,2.0,,0,4577.0,38473,,0.6,run 17 with far latches moved to a nearer leaf; 10672 hold buffers; worst clock slew 39.2 ps at TT (flow extraction); flat with sign-off extraction setup +21.0 ps and hold +4.8 ps; built from 1c67fa2 and again in the release run of 82ec258 and the closing run of 05ce824 (same DEF); SIGNOFF PASS
+quadrant_base11,2026-12-21,97a26ef,ecc_quadrant,route,0,0,1.2,,,4577.0,38473,,,release 1.0 rebuilt with the tree's database saved before repair; same DEF as run 18; 10672 hold buffers (4958 tree and 5714 global route); baseline of release 1.1
+quadrant_x3,2026-12-21,86e8657,ecc_quadrant,route,0,0,8.8,,,,,,,working tree: hold cells at both repairs and hold alone; shift first; outputs timed as sign-off; margins 20 and 15 ps; 10206 hold buffers; sign-off setup +24.5 ps; not kept
+quadrant_x4,2026-12-21,86e8657,ecc_quadrant,route,-0.7,,7.5,,,,,,,working tree: x3 at margins 15 and 15 ps; 9351 hold buffers; setup -19.3 ps at global route; not kept
+quadrant_x5,2026-12-21,86e8657,ecc_quadrant,route,0,0,4.9,,,,,,,working tree: x3 at margins 25 and 15 ps; 14274 hold buffers; not kept
+quadrant_y1,2026-12-21,86e8657,ecc_quadrant,route,0,0,4.1,,,,,,,working tree: func first; margins 3 and 15 ps; 9078 hold buffers (1000 to 1500 a pass for coupling after global route); not kept
+quadrant_w1,2026-12-21,86e8657,ecc_quadrant,route,0,0,4.3,,,,,,,working tree: shift mends misses only after global route; 7 ps more hold uncertainty at the tiles; 8756 hold buffers; not kept
+quadrant_v1,2026-12-21,86e8657,ecc_quadrant,route,0,0,0.0,,,,,,,working tree: misses only after global route; 16 ps at the tiles; setup repair after hold; 6258 hold buffers; not kept
+quadrant_v2,2026-12-21,86e8657,ecc_quadrant,route,0,0,11.8,,,,,,,working tree: v1 with 17 ps at the tiles and 19 ps at the tree; 7548 hold buffers; flat setup -5.4 ps; not kept
+quadrant_rc2,2026-12-21,86e8657,ecc_quadrant,route,0,0,2.9,,,,,,,working tree: v1 without the setup repair after hold; 6258 hold buffers; sign-off setup +37.9 ps; not kept
+quadrant_rc3,2026-12-21,dd8143f,ecc_quadrant,route,0,0,5.3,,,,,,,working tree: 21 ps at the tiles in the functional pass only; 7195 hold buffers; flat setup -3.4 ps (host_cmd into tile 1); not kept
+quadrant_g1,2026-12-21,dd8143f,ecc_quadrant,route,0,0,2.1,,,,,,,working tree: rc3 with 40 ps more setup uncertainty at the tiles; 7842 hold buffers; flat setup +12.7 ps and hold +5.8 ps; not kept
+quadrant_rc4,2026-12-21,dd8143f,ecc_quadrant,route,0,0,1.3,,,,,,,working tree: rc3 with 20 ps more setup uncertainty at the tiles; 7264 hold buffers; not kept
+quadrant_g2,2026-12-21,dd8143f,ecc_quadrant,route,0,0,2.8,,,4306.8,,,,rc3 with 55 ps more setup uncertainty at the tiles; 7127 hold buffers; sign-off setup +55.7 ps and hold +3.4/+2.8 ps at FF; flat setup +4.5 ps and hold +7.0 ps; power 134.62 mW; built again from dd8143f at eight threads (same DEF); release 1.1
+quadrant_m1,2026-12-21,dd8143f,ecc_quadrant,route,0,0,5.9,,,,,,,working tree: rc3 with the setup repair after the hold repair; 7165 hold buffers; flat setup -13.4 ps; not kept
+quadrant_m2,2026-12-21,dd8143f,ecc_quadrant,route,0,0,8.4,,,,,,,working tree: m1 with 24 ps at the tiles; 7397 hold buffers; flat setup -13.9 ps; not kept
+quadrant_p1,2026-12-21,dd8143f,ecc_quadrant,route,0,0,12.8,,,,,,,working tree: m2 with the setup of host_cmd bit 39 guarded by 30 ps; 7528 hold buffers; flat setup -13.0 ps; not kept
+quadrant_p2,2026-12-21,dd8143f,ecc_quadrant,route,0,0,10.2,,,,,,,working tree: p1 with 45 ps; 7460 hold buffers; flat setup -14.3 ps; not kept
