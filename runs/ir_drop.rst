@@ -1,8 +1,9 @@
 Static IR drop under the virus workload
-======================================
+=======================================
 
 This record reads the per-rail IR maps of tile run 16 and quadrant run 18, from the release
-run, ``make signoff`` on a fresh clone of commit 82ec258. The drops come from the sign-off command's ``ir`` check at the power of the virus workload (``+test=workload``, between
+run, ``make signoff`` on a fresh clone of commit 82ec258. Release 1.1 changed only the top's hold
+buffers, and its figures close the record. The committed quadrant maps are release 1.1's. The drops come from the sign-off command's ``ir`` check at the power of the virus workload (``+test=workload``, between
 ``virus_start_ns`` and ``virus_end_ns``), and the maps from ``flow/ir_map.py`` on its voltage files
 (``make tile-reports quadrant-reports``). The limit is 3% per rail at 1.2 times that power, so 2.5%
 at the workload's own power, shared as 0.5% for the tile and 2.0% for the quadrant (specification,
@@ -89,3 +90,21 @@ VSS   0.400%    1.279%       1.679%     2.015%       3%          0.985%
 
 Not covered: the current of the tiles spread over their pins in the quadrant's analysis, the
 package and bump resistance, and dynamic drop.
+
+Release 1.1
+-----------
+
+The release run of release 1.1, ``make signoff`` on a fresh clone of commit c6535c6, read the
+tile unchanged and the quadrant of run g2, with 3,545 fewer hold buffers and 134.62 mW against
+135.83 mW. The worst VDD drop is 10.84 mV (1.549%) at the tap above tile 1, 0.1 mV more than
+release 1.0's worst tap, and the worst VSS drop 8.94 mV (1.277%) at tile 1's centre node
+(``runs/ecc_quadrant_VDD_ir.png``, ``runs/ecc_quadrant_VSS_ir.png``). The trunk's cells, which
+set the VDD figure, did not move. The regional figures, and where the hold buffers stand
+against the drop, were not taken again.
+
+===== ========= ============ ========== ============ =========== =======
+Rail  Tile      Quadrant     Sum        Sum x 1.2    Limit       Margin
+===== ========= ============ ========== ============ =========== =======
+VDD   0.379%    1.549%       1.928%     2.313%       3%          0.687%
+VSS   0.400%    1.277%       1.677%     2.012%       3%          0.988%
+===== ========= ============ ========== ============ =========== =======

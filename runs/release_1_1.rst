@@ -214,3 +214,53 @@ tiles, used more low-threshold cells (SLVT 828 cells, 2.4% of the top's,
 against 0.6%) and sized some host inputs' port buffers up (``input198`` and
 ``input199`` to BUFx6f). That class was not broken down further. The quadrant, with its
 eight tiles at 13.84 mW each, draws 134.62 mW against release 1.0's 135.83 mW.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_JOBS=12`` ran on a fresh clone of commit c6535c6 beside the locked
+limits, with an empty home folder and a bare ``PATH``, on 2026-12-21 and 22, in 121.1 minutes.
+Its prerequisite check found all 12 items, and its 9 steps passed. The routed DEFs equal tile
+run 16's and run g2's byte for byte. ``make views`` (2.2 minutes) and its four checks
+(15.8 minutes) passed in the same clone, beside the quadrant's sign-off. ``.ci/run`` on
+another fresh clone of c6535c6 with an empty home folder passed 10 of 10 steps in 13 minutes.
+The excerpt is ``runs/release_1_1_signoff.txt``.
+
+===================================================== ================ ================
+Target                                                Release 1.0      Release 1.1
+===================================================== ================ ================
+Tile sign-off                                         PASS, 28 checks  PASS, 28 checks
+Quadrant sign-off                                     PASS, 30 checks  OPEN: 29 checks
+                                                                       pass, ``goals``
+                                                                       fails on hold
+Hold at FF, quadrant, ``func`` / ``shift``            +2.5 / +1.2 ps   +3.4 / +2.8 ps
+Hold at SS, quadrant                                  +29.8 ps         +36.3 ps
+Setup at SS, quadrant                                 +41.9 ps         +55.7 ps
+Flat hold at FF, ``func`` / ``shift``                 +4.8 / +4.8 ps   +7.7 / +7.0 ps
+Flat setup at SS                                      +21.0 ps         +4.5 ps
+Top hold buffers                                      10,672           7,127
+Top cells, placed                                     38,473           34,783
+Quadrant power under the virus workload               135.83 mW        134.62 mW
+Quadrant cell area                                    4,577.0 um2      4,306.8 um2
+Clock slew, worst at TT                               43.0 ps          48.7 ps
+IR drop, quadrant, VDD / VSS                          1.535 / 1.279%   1.549 / 1.277%
+Combined IR at 1.2 times, VDD / VSS                   2.296 / 2.015%   2.313 / 2.012%
+SLVT share, quadrant                                  0.6%             2.4%
+Top's registers' latency, SS / FF                     643.2 / 417.6 ps 642.6 / 417.3 ps
+===================================================== ================ ================
+
+Every check of sign-off passed at both levels, ``record`` on 19 of the tile's figures and 20
+of the quadrant's, against the figures renewed with ``--record`` on the same layout before the
+run (sizes, routing, power and slack). The quadrant's ``goals`` check failed on
+``hold_slack_ns`` alone, which ``tb/pending`` lists, so the quadrant reads SIGNOFF OPEN. Flat
+timing, with its hold target of +5 ps, the scan shift simulation, the four-state reset check,
+the layout reports with the census and its limit of 8,000, the bump comparison, the
+utilization band and the combined IR passed, each with its bad case.
+
+What the run left out, or did not meet:
+
+* Hold at FF at the quadrant, +5 ps in both modes, is not met (+3.4 ps and +2.8 ps).
+* The typical-corner views are written and compared with the layout's own timing, but not
+  signed off.
+* The sign-off command's DRC ran on 44 of the tile's 216 windows and 377 of the quadrant's
+  1,885, as it draws them, the same counts as in release 1.0.
