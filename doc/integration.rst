@@ -166,16 +166,16 @@ spread is the latest arrival less the earliest.
 ============================================ ========== ==========
 Figure                                       SS         FF
 ============================================ ========== ==========
-``mclk`` insertion to the top's registers    643.2 ps   417.6 ps
-``mclk`` insertion to the tiles' registers   658.7 ps   426.6 ps
-Spread of the top's registers                38.9 ps    34.7 ps
-Spread of the tiles' ``clk`` pins            6.6 ps     5.8 ps
+``mclk`` insertion to the top's registers    642.6 ps   417.3 ps
+``mclk`` insertion to the tiles' registers   658.1 ps   426.5 ps
+Spread of the top's registers                38.3 ps    32.9 ps
+Spread of the tiles' ``clk`` pins            6.8 ps     6.1 ps
 ============================================ ========== ==========
 
-The figures are the late arrivals of quadrant run 18, from
-``flow/report_clock.tcl`` on the routed layout with the flow's extraction. The
-tiles' ``clk`` pins are reached at 429.5 to 436.1 ps at SS and 288.4 to
-294.2 ps at FF.
+The figures are the late arrivals of quadrant run g2 (release 1.1), from
+``flow/report_clock.tcl`` on the routed layout with the flow's extraction in
+the release run. The tiles' ``clk`` pins are reached at 428.4 to 435.2 ps at
+SS and 287.7 to 293.8 ps at FF.
 
 
 Port budgets
