@@ -44,35 +44,87 @@ proc repair_setup {} {
     set ::env(HOLD_SLACK_MARGIN) $margin
 }
 
+# The constraints as the session holds them, one command a line
+# write_sdc prints every loaded constraint in one form whatever the wording of the file that set it, and
+# in the session's time unit, which the clock's period gives: the repair takes its budgets and
+# uncertainties from there, never from the text of a constraints file.
+proc loaded_constraints {} {
+    set path [file join $::env(RESULTS_DIR) hold_repair_loaded.sdc]
+    write_sdc -no_timestamp $path
+    set file [open $path]
+    set lines [split [read $file] "\n"]
+    close $file
+    file delete $path
+    return $lines
+}
+
+# The factor from a loaded constraint's time to the session's, from the clock's period
+proc loaded_time_scale {lines clock} {
+    foreach line $lines {
+        if {[regexp "^create_clock -name $clock -period (\[0-9.\]+) " $line -> period]} {
+            return [expr {[get_property [get_clocks $clock] period] / $period}]
+        }
+    }
+    error "hold_repair: the loaded constraints create no clock $clock"
+}
+
+# The one clock of the loaded mode
+proc mode_clock {} {
+    set clocks [lmap clock [all_clocks] { get_name $clock }]
+    if {[llength $clocks] != 1} {
+        error "hold_repair: the loaded constraints create [llength $clocks] clocks ($clocks), expected one"
+    }
+    return [lindex $clocks 0]
+}
+
+# The tiles' clock pins, found by their Liberty pin
+proc tile_clock_pins {} {
+    set tiles [get_cells -quiet -filter "ref_name == ecc_tile" *]
+    set pins [get_pins -quiet -of_objects $tiles -filter "lib_pin_name == clk"]
+    if {![llength $tiles] || [llength $pins] != [llength $tiles]} {
+        error "hold_repair: found [llength $tiles] tiles with [llength $pins] clock pins"
+    }
+    return $pins
+}
+
 # Give the hold repair the outputs' hold as sign-off times it
 # The layout tool takes the reference pin's late arrival for a -min output delay and credits the
 # common clock path, where sign-off takes the early arrival without credit, so it read the PHY write
-# outputs about 40 ps worse at FF than sign-off (release 1.0) and padded them for it. Each -min output
-# delay is set again as a number from the reference's early arrival at the fast corner. At the slow
-# corner that reads the outputs' hold looser than sign-off, where hold has the widest margin.
-proc resolve_output_hold {sdc} {
-    set file [open $sdc]
-    set text [read $file]
-    close $file
-    set pattern {^\s*set_output_delay\s+\{\*\}\$(\w+)\s+-min\s+(-?[0-9.]+)\s+(.+)$}
-    set resolved 0
-    foreach line [split $text "\n"] {
-        if {![regexp $pattern $line -> variable budget targets]} continue
-        set budget_arguments [set ::$variable]
-        set clock [dict get $budget_arguments -clock]
-        set reference [dict get $budget_arguments -reference_pin]
-        with_output_to_variable report { report_arrival -scene fast -digits 3 $reference }
-        if {![regexp "\\($clock \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $report -> early late]} {
-            error "hold_repair: no rising $clock arrival at [get_full_name $reference] at the fast corner"
+# outputs about 40 ps worse at FF than sign-off (release 1.0) and padded them for it. Each loaded -min
+# output delay with a reference pin is set again as a number from the reference's early arrival at
+# the fast corner. At the slow corner that reads the outputs' hold looser than sign-off, where hold has
+# the widest margin.
+proc resolve_output_hold {} {
+    set lines [loaded_constraints]
+    set pattern {^set_output_delay (-?[0-9.]+) -clock \[get_clocks \{(\w+)\}\] -min -add_delay -reference_pin \[get_pins \{(.+)\}\] \[get_ports \{(.+)\}\]$}
+    set groups [dict create]
+    foreach line $lines {
+        if {![string match "set_output_delay *" $line] || [string first " -min " $line] < 0 \
+            || [string first " -reference_pin " $line] < 0} continue
+        if {![regexp $pattern $line -> budget clock reference port]} {
+            error "hold_repair: no rule to read the loaded constraint: $line"
         }
-        set delay [expr {$budget - $early}]
-        uplevel #0 "set_output_delay -clock $clock -min $delay $targets"
-        incr resolved
-        puts [format "hold_repair: -min output delay %.2f ps on %s, from %s at %.2f ps" $delay $targets \
-            [get_full_name $reference] $early]
+        dict lappend groups [list $budget $clock $reference] $port
     }
-    if {!$resolved} {
-        error "hold_repair: $sdc has no -min output delay to resolve"
+    if {![dict size $groups]} {
+        error "hold_repair: the loaded constraints hold no -min output delay with a reference pin"
+    }
+    set arrivals [dict create]
+    dict for {key ports} $groups {
+        lassign $key budget clock reference
+        set scale [loaded_time_scale $lines $clock]
+        if {![dict exists $arrivals $clock,$reference]} {
+            with_output_to_variable report { report_arrival -scene fast -digits 3 [get_pins $reference] }
+            if {![regexp "\\($clock \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $report -> early late]} {
+                error "hold_repair: no rising $clock arrival at $reference at the fast corner"
+            }
+            dict set arrivals $clock,$reference $early
+        }
+        set early [dict get $arrivals $clock,$reference]
+        set delay [expr {$budget * $scale - $early}]
+        set_output_delay -clock $clock -min $delay [get_ports $ports]
+        puts [format "hold_repair: -min output delay %.2f ps on %d ports, budget %.2f ps from %s at %.2f ps" \
+            $delay [llength $ports] [expr {$budget * $scale}] $reference $early]
     }
 }
 
@@ -80,38 +132,73 @@ proc resolve_output_hold {sdc} {
 # The layout tool reads the host inputs into the tiles up to 7.5 ps better at global routing than
 # sign-off reads them after routing (release 1.0: host_cmd into tile 6), while it reads the PHY input
 # registers a few ps worse. The paths into the tiles therefore get TILE_HOLD_ALLOWANCE more hold
-# uncertainty in the repair than in the constraints, which are read again after it.
-proc raise_tile_hold_uncertainty {sdc allowance} {
-    set file [open $sdc]
-    set text [read $file]
-    close $file
-    set pattern {^\s*set_clock_uncertainty\s+-hold\s+(-?[0-9.]+)\s+(\$quadrant_tile_clock_pins)\s*$}
-    foreach line [split $text "\n"] {
-        if {[regexp $pattern $line -> uncertainty targets]} {
-            uplevel #0 "set_clock_uncertainty -hold [expr {$uncertainty + $allowance}] $targets"
-            return
+# uncertainty in the repair than in the constraints, which are read again after it. The base is the
+# pin's loaded hold uncertainty, or the clock's where the pin has none.
+proc raise_tile_hold_uncertainty {allowance} {
+    set lines [loaded_constraints]
+    set clock [mode_clock]
+    set scale [loaded_time_scale $lines $clock]
+    set clock_hold ""
+    foreach line $lines {
+        regexp "^set_clock_uncertainty -hold (-?\[0-9.\]+) $clock\$" $line -> clock_hold
+    }
+    if {$clock_hold eq ""} {
+        error "hold_repair: the loaded constraints set no hold uncertainty on $clock"
+    }
+    set pin_hold [dict create]
+    foreach line $lines {
+        if {[regexp {^set_clock_uncertainty -hold (-?[0-9.]+) \[get_pins \{(.+)\}\]$} $line -> value name]} {
+            dict set pin_hold $name $value
         }
     }
-    error "hold_repair: $sdc sets no hold uncertainty at the tiles' clock pins"
+    foreach pin [tile_clock_pins] {
+        set name [get_full_name $pin]
+        set uncertainty [expr {[dict exists $pin_hold $name] ? [dict get $pin_hold $name] : $clock_hold}]
+        set_clock_uncertainty -hold [expr {$uncertainty * $scale + $allowance}] $pin
+        puts [format "hold_repair: hold uncertainty %.2f ps at %s" [expr {$uncertainty * $scale + $allowance}] $name]
+    }
 }
 
 # Raise the setup uncertainty at the tiles' clock pins for the repair alone
-# The tiles' views leave the 5% derates out of each input's path inside the tile. Bits 38 and 39 of
-# each tile's host_cmd reach front.closed through an OR4 and an OA21, and flat timing read that setup
-# 50.7 ps worse than the quadrant's own timing, where a hold buffer of 30 ps at SS had been put on it
-# (trial run rc3). Setup into the tiles is therefore guarded by TILE_SETUP_GUARD in every repair that
-# can pad a path into them, and the constraints are read again after it.
-proc guard_tile_setup {sdc guard} {
-    set file [open $sdc]
-    set text [read $file]
-    close $file
-    if {![regexp -line {^\s*set_clock_uncertainty\s+-setup\s+(-?[0-9.]+)\s+\[get_clocks} $text -> uncertainty]} {
-        error "hold_repair: $sdc sets no setup uncertainty on its clock"
+# The guard (TILE_SETUP_GUARD, derived in the quadrant's settings) keeps the setup into the tiles that
+# flat timing needs, and the constraints are read again after the repair. A guard of 0 leaves the pins
+# as the constraints set them.
+proc guard_tile_setup {guard} {
+    if {$guard == 0} {
+        return
     }
-    if {![info exists ::quadrant_tile_clock_pins]} {
-        error "hold_repair: $sdc names no tile clock pins"
+    set lines [loaded_constraints]
+    set clock [mode_clock]
+    set scale [loaded_time_scale $lines $clock]
+    set uncertainty ""
+    foreach line $lines {
+        regexp "^set_clock_uncertainty -setup (-?\[0-9.\]+) $clock\$" $line -> uncertainty
     }
-    set_clock_uncertainty -setup [expr {$uncertainty + $guard}] $::quadrant_tile_clock_pins
+    if {$uncertainty eq ""} {
+        error "hold_repair: the loaded constraints set no setup uncertainty on $clock"
+    }
+    set_clock_uncertainty -setup [expr {$uncertainty * $scale + $guard}] [tile_clock_pins]
+}
+
+# Keep the nets from the named input ports to their input buffers out of every repair
+# A hold buffer on such a net delays every branch behind the input buffer. With the net kept, the
+# hold repair pads the branches that are short, after the fork. The mark is kept in the database, so
+# the repair after global routing keeps it too.
+proc keep_port_nets {ports} {
+    foreach name $ports {
+        set port [get_ports -quiet $name]
+        if {[llength $port] != 1} {
+            error "hold_repair: no single port $name"
+        }
+        set net [get_nets -of_objects $port]
+        set_dont_touch $net
+        puts "hold_repair: net [get_full_name $net] of port $name kept out of the repairs"
+    }
+}
+
+# A list of port names from an environment variable, empty where it is not set
+proc optional_port_list {name} {
+    expr {[info exists ::env($name)] ? $::env($name) : {}}
 }
 
 # Legalize the cells that a repair placed or resized, and route their nets again after global routing
@@ -146,12 +233,12 @@ proc repair_hold_in_modes {parasitics functional_margin other_margin tile_allowa
         set allowance [expr {$functional ? $tile_allowance : 0}]
         set sizing [expr {$functional ? {} : {-skip_size_down}}]
         read_mode_constraints $sdc $parasitics
-        resolve_output_hold $sdc
+        resolve_output_hold
         puts "hold_repair: hold in [file tail $sdc]"
         report_worst_slack -min -digits 1
-        raise_tile_hold_uncertainty $sdc $allowance
+        raise_tile_hold_uncertainty $allowance
         if {$functional} {
-            guard_tile_setup $sdc $::env(TILE_SETUP_GUARD)
+            guard_tile_setup $::env(TILE_SETUP_GUARD)
         }
         puts "hold_repair: $allowance ps more hold uncertainty at the tiles' clock pins, margin $margin ps"
         report_worst_slack -min -digits 1

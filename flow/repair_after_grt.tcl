@@ -11,7 +11,7 @@ route_changed_nets
 # Repair setup at both corners, with the platform's bar on the delay cells, on the functional
 # constraints with the guard into the tiles
 read_mode_constraints $::env(FUNCTIONAL_SDC) -global_routing
-guard_tile_setup $::env(FUNCTIONAL_SDC) $::env(TILE_SETUP_GUARD)
+guard_tile_setup $::env(TILE_SETUP_GUARD)
 repair_setup
 route_changed_nets
 

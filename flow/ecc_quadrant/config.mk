@@ -96,6 +96,8 @@ export CLOCK_LATCH_REACH = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/clock_balance.tcl
 export FUNCTIONAL_SDC = $(PROJECT_DIR)/constraints/ecc_quadrant_func.sdc
+# Setup and hold are repaired mode by mode (flow/repair_after_tree.tcl)
+export REPAIR_MODES = each
 
 # The registers sit about 600 ps down the tree at SS, and 5% derates early and late then take about 60 ps
 # from hold at every port register, whose budget counts from the mean arrival with no minimum delay. The
@@ -118,17 +120,19 @@ export HOLD_MODE_SDCS = $(PROJECT_DIR)/constraints/ecc_quadrant_shift.sdc
 # misses (a margin just under 0), because at any margin of 0 or more the tool also pads every end that
 # meets it narrowly, for coupling that sign-off does not time: 1,000 to 1,500 cells a pass in trials.
 # Before routing the layout tool puts the tiles' clk pins too early against the reference register,
-# and read hold from host_cmd into tile 6 18 ps better than sign-off, so the functional pass after
-# global routing gives the tiles' clock pins TILE_HOLD_ALLOWANCE more hold uncertainty than the
-# constraints. That padding is capped by TILE_SETUP_GUARD (flow/hold_repair.tcl): host_cmd bits 38 and
-# 39 into each tile meet hold and flat setup in a narrow window, and without the guard flat setup fell
-# to -3.4 ps (run rc3). With both, the host inputs read +3.4 ps in func and +2.8 ps in shift mode at FF
-# and flat setup +4.5 ps (run g2), below the +5 ps target for hold (listed in tb/pending).
+# and read hold from host_cmd into tile 6 18 ps better than sign-off (release 1.0), so the functional
+# pass after global routing gives the tiles' clock pins TILE_HOLD_ALLOWANCE more hold uncertainty than
+# the constraints.
+# Every repair that can pad a path into the tiles reads setup there with TILE_SETUP_GUARD more setup
+# uncertainty (flow/hold_repair.tcl): 0 ps for the tiles' views, which read no input's setup better than
+# flat timing (quadrant trial q1), 15 ps that flat setup is to keep, and 11 ps by which flat setup after
+# routing came out under what the repairs left (host_cmd_valid into tile 3 read +12.5 ps flat under a
+# 23 ps guard in q1).
 export TREE_HOLD_MARGIN = 15
 export FUNCTIONAL_HOLD_EXTRA = 3
 export HOLD_SLACK_MARGIN = -0.001
 export TILE_HOLD_ALLOWANCE = 21
-export TILE_SETUP_GUARD = 55
+export TILE_SETUP_GUARD = 26
 
 # Global route
 # The flow's own repair after global routing frees no delay cells and reads the functional mode only,

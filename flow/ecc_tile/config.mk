@@ -44,11 +44,18 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 \
 # The flow's own repair after the tree would time the ports against ideal clocks, so the hook
 # re-reads the constraints first and repairs there instead.
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = flow/cts_repair.tcl
+export POST_CTS_TCL = flow/repair_after_tree.tcl
 export FUNCTIONAL_SDC = constraints/ecc_tile_func.sdc
 # A margin of 20 ps, meant to cover hold inside the tile in the quadrant's flat timing, took 8,184
 # hold buffers and put the tile over its utilization target, so it stays at 10 ps.
 export HOLD_SLACK_MARGIN = 10
+# host_cmd bits 38 and 39 (the opcode) reach the command registers straight from their input buffers, and
+# the channel's closed flag through four gates. In tile run 16 the hold repair padded both on the port's own
+# net, ahead of the input buffer, with three BUFx4 (124 ps at SS), and that padding also lay on the path
+# into front.closed, which flat timing read at +4.5 ps of setup (release 1.1). These nets, and
+# host_rd_ready's, are kept out of the repairs, so that padding goes behind the input buffer onto the
+# short branches alone (flow/hold_repair.tcl).
+export PAD_AFTER_FORK_PORTS = host_cmd[38] host_cmd[39] host_rd_ready
 
 # Global route
 # The stock settings route the tile without overflow, and its repair uses the hold margin above.
