@@ -164,8 +164,9 @@ prerequisites-bad:
 # prerequisites come first, so that a missing tool stops the run before its first step.
 signoff: prerequisites
 	tests/run_steps.sh \
-	    "tile-layout=$(MAKE) tile-final tile-views tile-final-report tile-final-check" \
+	    "tile-layout=$(MAKE) tile-final tile-final-report tile-final-check" \
 	    "tile-signoff=$(MAKE) tile-signoff" \
+	    "tile-views=$(MAKE) tile-views" \
 	    "quadrant-layout=$(MAKE) quadrant-final quadrant-final-report quadrant-bumps-check" \
 	    "quadrant-signoff=$(MAKE) quadrant-signoff" \
 	    "flat-timing=$(MAKE) flat-timing flat-timing-bad" \

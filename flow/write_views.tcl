@@ -47,7 +47,11 @@ if {[info exists ::env(VIEW_LEF)]} {
 # Time the routed tile on its extracted wires
 if {[info exists ::env(VIEW_LIB)]} {
     read_sdc $::env(VIEW_SDC)
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+    if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+        read_spef $::env(VIEW_SPEF)
+    } else {
+        extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+    }
     set_propagated_clock [all_clocks]
     report_clock_latency -digits 1
 
