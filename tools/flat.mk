@@ -67,6 +67,7 @@ flat-timing-bad:
 	@$(call flat_session,func,slow,WC,$(FLAT_BUILD)/bad_missing,FLAT_TILE_PATHS="$(FLAT_BAD_TILES)")
 	test "$$(cat $(FLAT_BUILD)/bad_missing.rc)" != 0
 	grep -q "flat_timing: FAIL .* drivers with loads lack parasitics" $(FLAT_BUILD)/bad_missing.log
+	test "$$(grep -c '^flat_timing: no parasitics (none) at tile driver tile\[7\]\.u_tile/' $(FLAT_BUILD)/bad_missing.log)" = 5
 	@$(call flat_session,func,slow,WC,$(FLAT_BUILD)/bad_path,FLAT_TILE_PATHS="$(FLAT_BAD_TILES) u_tile[7]")
 	test "$$(cat $(FLAT_BUILD)/bad_path.rc)" != 0
 	grep -q "flat_timing: FAIL read_spef -path u_tile\[7\] .* stopped" $(FLAT_BUILD)/bad_path.log
@@ -77,3 +78,114 @@ flat-timing-bad:
 	@echo "flat-timing-bad: every case fails as it must"
 
 .PHONY: flat-timing flat-timing-bad
+
+# Compare the tiles' timing views with flat timing, pin by pin and edge by edge
+# Each mode and corner is read twice on the same layouts, with the tiles as their views and flat
+# (flow/pin_timing.tcl), and twice more flat in func mode with the tiles' derates taken off, all
+# cells or their clock trees alone, which break each difference down for the record.
+COMPARE_BUILD ?= build/views_compare
+COMPARE_TILE_VIEWS ?= $(TILE_VIEWS)
+COMPARE_THREADS ?= 3
+COMPARE_LIMITS = --optimism 0.5 --host-pessimism 3 --pessimism 10
+COMPARE_RUNS = func_slow_view func_slow_flat func_fast_view func_fast_flat shift_slow_view shift_slow_flat \
+    shift_fast_view shift_fast_flat func_slow_flat_all func_slow_flat_clock func_fast_flat_all func_fast_flat_clock
+
+# One reading as one shell command, $(1) run name (mode_corner_reading[_plain]), $(2) table, $(3) tile views
+define pin_session
+run=$(1); set -- $$(echo $$run | tr _ ' '); mode=$$1; corner=$$2; reading=$$3; plain=$$4; \
+process=$$( [ $$corner = slow ] && echo WC || echo BC ); \
+spef_tile=$$( [ $$corner = slow ] && echo "$(FLAT_TILE_SPEF_slow)" || echo "$(FLAT_TILE_SPEF_fast)" ); \
+spef_top=$$( [ $$corner = slow ] && echo "$(FLAT_TOP_SPEF_slow)" || echo "$(FLAT_TOP_SPEF_fast)" ); \
+libs=$$( [ $$corner = slow ] && echo "$(call flat_libs,WC)" || echo "$(call flat_libs,BC)" ); \
+view=$$( [ $$reading = view ] && echo FLAT_TILE_VIEW=$(3)/ecc_tile_$$corner.lib || true ); \
+mkdir -p $(COMPARE_BUILD)/$$run; \
+env FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_WORK=$(COMPARE_BUILD)/$$run FLAT_LIBS="$$libs" FLAT_SDC=constraints/ecc_quadrant_$$mode.sdc \
+    FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPEF=$$spef_tile FLAT_TOP_SPEF=$$spef_top \
+    FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) PIN_PLAIN_TILES=$$plain \
+    $$view PIN_TABLE=$(2) \
+    $(PNR) -threads $(COMPARE_THREADS) -exit flow/pin_timing.tcl > $(basename $(2)).log 2>&1 \
+    || { tail -5 $(basename $(2)).log; echo "views-compare: FAIL the $$run reading"; exit 1; }
+endef
+
+# The comparison's arguments for a folder of tables, $(1) folder, $(2) tile views
+compare_arguments = $(foreach session,func_slow func_fast shift_slow shift_fast,--view $(session) \
+    $(1)/$(session)_view.tsv $(1)/$(session)_flat.tsv) $(foreach session,func_slow func_fast,--plain $(session) \
+    $(1)/$(session)_flat_all.tsv $(1)/$(session)_flat_clock.tsv) --liberty slow $(2)/ecc_tile_slow.lib \
+    --liberty fast $(2)/ecc_tile_fast.lib --judge func $(COMPARE_LIMITS)
+
+views-compare:
+	rm -rf $(COMPARE_BUILD) && mkdir -p $(COMPARE_BUILD)
+	@echo "views-compare: $(words $(COMPARE_RUNS)) readings of $(FLAT_TOP_NETLIST) with $(COMPARE_TILE_VIEWS)"
+	@set -e; running=0; for run in $(COMPARE_RUNS); do \
+	    ( $(call pin_session,$$run,$(COMPARE_BUILD)/$$run.tsv,$(COMPARE_TILE_VIEWS)) ) & \
+	    running=$$((running + 1)); if [ $$running -eq 4 ]; then wait -n || exit 1; running=$$((running - 1)); fi; \
+	done; while [ $$running -gt 0 ]; do wait -n || exit 1; running=$$((running - 1)); done
+	python3 -B flow/compare_views.py $(call compare_arguments,$(COMPARE_BUILD),$(COMPARE_TILE_VIEWS)) \
+	    | tee $(COMPARE_BUILD)/compare.txt; test $${PIPESTATUS[0]} -eq 0
+
+# Show that the comparison fails on a view with one hold arc's derate taken out, on a pin that is not its
+# class's worst, and on a view whose hold arcs on that pin hold no edge as fast as the layout delivers
+COMPARE_BAD_PIN = host_wr_data[100]
+COMPARE_BAD = $(COMPARE_BUILD)/bad
+
+views-compare-bad:
+	test -f $(COMPARE_BUILD)/compare.txt || { echo "views-compare-bad: run views-compare first"; exit 1; }
+	rm -rf $(COMPARE_BAD) && mkdir -p $(COMPARE_BAD)/plain $(COMPARE_BAD)/narrow
+	@echo "views-compare-bad: $(COMPARE_BAD_PIN) must pass hold at FF in the good comparison and not be its class's worst"
+	! grep -v "^compare_views:" $(COMPARE_BUILD)/compare.txt | grep -F "/$(COMPARE_BAD_PIN) "
+	python3 -B flow/compare_views.py $(call compare_arguments,$(COMPARE_BUILD),$(COMPARE_TILE_VIEWS)) \
+	    --show "$(COMPARE_BAD_PIN)" > $(COMPARE_BAD)/good.txt || true
+	grep -F "compare_views: pass func_fast hold " $(COMPARE_BAD)/good.txt | grep -qF "/$(COMPARE_BAD_PIN) "
+	! grep -F "compare_views: FAIL func_fast hold " $(COMPARE_BAD)/good.txt | grep -F "/$(COMPARE_BAD_PIN) "
+	cp $(COMPARE_TILE_VIEWS)/ecc_tile_slow.lib $(COMPARE_BAD)/plain/
+	python3 -B flow/view_arcs.py swap $(COMPARE_TILE_VIEWS)/ecc_tile_fast.lib $(COMPARE_TILE_VIEWS)/writer/ecc_tile_fast.lib \
+	    "$(COMPARE_BAD_PIN)" hold $(COMPARE_BAD)/plain/ecc_tile_fast.lib
+	cp $(COMPARE_BUILD)/*.tsv $(COMPARE_BAD)/plain/
+	@$(call pin_session,func_fast_view,$(COMPARE_BAD)/plain/func_fast_view.tsv,$(COMPARE_BAD)/plain)
+	python3 -B flow/compare_views.py $(call compare_arguments,$(COMPARE_BAD)/plain,$(COMPARE_BAD)/plain) \
+	    --show "$(COMPARE_BAD_PIN)" > $(COMPARE_BAD)/plain.txt; test $$? -eq 1
+	grep -F "compare_views: FAIL func_fast hold " $(COMPARE_BAD)/plain.txt | grep -F "/$(COMPARE_BAD_PIN) "
+	@echo "views-compare-bad: the plain hold arc of $(COMPARE_BAD_PIN) failed"
+	cp $(COMPARE_TILE_VIEWS)/ecc_tile_slow.lib $(COMPARE_BAD)/narrow/
+	python3 -B flow/view_arcs.py narrow $(COMPARE_TILE_VIEWS)/ecc_tile_fast.lib "$(COMPARE_BAD_PIN)" hold 40 \
+	    $(COMPARE_BAD)/narrow/ecc_tile_fast.lib
+	python3 -B flow/compare_views.py $(call compare_arguments,$(COMPARE_BUILD),$(COMPARE_BAD)/narrow) --examples 100000 \
+	    > $(COMPARE_BAD)/narrow.txt; test $$? -eq 1
+	grep -F "transition tile[" $(COMPARE_BAD)/narrow.txt | grep -F "/$(COMPARE_BAD_PIN) " | grep -q "faster than 40.0 ps"
+	@echo "views-compare-bad: the layout's edge faster than $(COMPARE_BAD_PIN)'s hold arcs failed"
+
+.PHONY: views-compare views-compare-bad
+
+# Compare the quadrant's hand-off views with flat timing at its ports, in the integrator's context
+# (constraints/ecc_quadrant_context.sdc), with the context wrapper around the view
+MODEL_BUILD ?= build/views_model_compare
+MODEL_VIEWS ?= build/views/ecc_quadrant
+MODEL_RUNS = func_slow_view func_slow_flat func_fast_view func_fast_flat
+
+# One reading as one shell command, $(1) run name (mode_corner_reading), $(2) table
+define model_session
+run=$(1); set -- $$(echo $$run | tr _ ' '); mode=$$1; corner=$$2; reading=$$3; \
+spef_tile=$$( [ $$corner = slow ] && echo "$(FLAT_TILE_SPEF_slow)" || echo "$(FLAT_TILE_SPEF_fast)" ); \
+spef_top=$$( [ $$corner = slow ] && echo "$(FLAT_TOP_SPEF_slow)" || echo "$(FLAT_TOP_SPEF_fast)" ); \
+libs=$$( [ $$corner = slow ] && echo "$(call flat_libs,WC)" || echo "$(call flat_libs,BC)" ); \
+view=$$( [ $$reading = view ] && echo "MODEL_VIEW=$(MODEL_VIEWS)/ecc_quadrant_$$corner.lib MODEL_WRAPPER=$(MODEL_BUILD)/wrapper.v" || true ); \
+mkdir -p $(MODEL_BUILD)/$$run; \
+env FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_WORK=$(MODEL_BUILD)/$$run FLAT_LIBS="$$libs" FLAT_SDC=constraints/ecc_quadrant_context.sdc \
+    FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPEF=$$spef_tile FLAT_TOP_SPEF=$$spef_top \
+    FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) $$view PIN_TABLE=$(2) \
+    $(PNR) -threads $(COMPARE_THREADS) -exit flow/model_timing.tcl > $(basename $(2)).log 2>&1 \
+    || { tail -5 $(basename $(2)).log; echo "views-model-compare: FAIL the $$run reading"; exit 1; }
+endef
+
+views-model-compare:
+	rm -rf $(MODEL_BUILD) && mkdir -p $(MODEL_BUILD)
+	python3 -B flow/context_wrapper.py $(FLAT_TOP_NETLIST) ecc_quadrant $(MODEL_BUILD)/wrapper.v
+	@echo "views-model-compare: $(words $(MODEL_RUNS)) readings of $(FLAT_TOP_NETLIST) with $(MODEL_VIEWS)"
+	@set -e; for run in $(MODEL_RUNS); do ( $(call model_session,$$run,$(MODEL_BUILD)/$$run.tsv) ) & done; \
+	    for run in $(MODEL_RUNS); do wait -n || exit 1; done
+	python3 -B flow/compare_views.py --level quadrant $(foreach session,func_slow func_fast,--view $(session) \
+	    $(MODEL_BUILD)/$(session)_view.tsv $(MODEL_BUILD)/$(session)_flat.tsv) --liberty slow $(MODEL_VIEWS)/ecc_quadrant_slow.lib \
+	    --liberty fast $(MODEL_VIEWS)/ecc_quadrant_fast.lib --judge func $(COMPARE_LIMITS) | tee $(MODEL_BUILD)/compare.txt; \
+	    test $${PIPESTATUS[0]} -eq 0
+
+.PHONY: views-model-compare

@@ -11,8 +11,7 @@ RTL_ecc_quadrant = $(shell python3 -c 'import json; print(" ".join(json.load(ope
 SYNTH_ARGS_ecc_quadrant = -blackbox ecc_tile
 SYNTH_ENV_ecc_quadrant = SYNTH_LOCKUP_LATCH=DLLx1_ASAP7_75t_R
 FLOW_ARGS_ecc_quadrant = TILE_VIEWS=$(abspath $(TILE_VIEWS)) NUM_CORES=$(QUADRANT_CORES)
-CTS_INPUTS_ecc_quadrant = flow/clock_trunk.tcl flow/clock_balance.tcl flow/clock_insertion.tcl flow/repair_after_tree.tcl \
-    flow/hold_repair.tcl
+CTS_INPUTS_ecc_quadrant = flow/clock_trunk.tcl flow/clock_balance.tcl flow/clock_insertion.tcl
 GRT_INPUTS_ecc_quadrant = flow/repair_after_grt.tcl flow/hold_repair.tcl
 LAYOUT_INPUTS_ecc_quadrant = $(addprefix $(TILE_VIEWS)/ecc_tile,.lef _slow.lib _fast.lib)
 MACRO_LIBS_ecc_quadrant = $(TILE_VIEWS)/ecc_tile_%corner%.lib

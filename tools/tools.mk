@@ -26,6 +26,24 @@ done; \
 grep -E "^(report_timing|cells|threshold|worst|tns|mean)" $(WORK_$(1))/$(1)_$(2)_slow.txt $(WORK_$(1))/$(1)_$(2)_fast.txt
 endef
 
+# Measure the check tables of a writer's view with the level's derates and write the view with them
+# $(1) level, $(2) corner, $(3) writer's view, $(4) view, $(5) database, $(6) functional constraints,
+# $(7) the writer's constraints, $(8) macro views, $(9) extraction (none: the layout tool's own)
+define derated_view
+python3 -B flow/view_arcs.py points $(3) $(basename $(3))_points.txt
+VIEW_DB=$(5) VIEW_CORNER=$(2) VIEW_FUNCTIONAL_SDC=$(6) VIEW_SDC=$(7) VIEW_MACRO_LIBS="$(8)" VIEW_SPEF=$(9) \
+    CHECK_POINTS=$(basename $(3))_points.txt CHECK_OUT=$(basename $(3))_checks.tsv \
+    $(PNR) -threads $(VIEW_CHECK_THREADS) -exit flow/view_checks.tcl > $(basename $(3))_checks.log 2>&1 \
+    || { tail -5 $(basename $(3))_checks.log; echo "views: FAIL check tables of $(1) at $(2)"; exit 1; }
+grep "^view_checks: .* values in" $(basename $(3))_checks.log
+python3 -B flow/view_arcs.py write $(3) $(basename $(3))_checks.tsv $(4)
+endef
+VIEW_CHECK_THREADS ?= 4
+
+# Sign-off's extraction of a level at a corner, $(1) level, $(2) slow, typical or fast
+SIGNOFF_PARASITICS_ecc_tile ?= build/signoff/ecc_tile.full/parasitics
+signoff_spef = $(SIGNOFF_PARASITICS_$(1))/$(word 2,$(subst :, ,$(filter $(2):%,slow:SS typical:TT fast:FF))).spef
+
 # Synthesis, layout and views of one level
 # $(1) short name for targets, $(2) top module
 define level_rules
@@ -52,7 +70,7 @@ $$(WORK_$(2))/layout.sha256: $$(WORK_$(2))/synth/$(2).v FORCE
 	rm -f $$@.new
 
 $$(WORK_$(2))/cts.sha256: FORCE
-	{ sha256sum flow/clock_wires.tcl flow/cts_repair.tcl $$(CTS_INPUTS_$(2)); \
+	{ sha256sum flow/clock_wires.tcl flow/repair_after_tree.tcl flow/hold_repair.tcl $$(CTS_INPUTS_$(2)); \
 	  sed -n '/^# Clock tree$$$$/,/^# Global route$$$$/p' flow/$(2)/config.mk | sha256sum; } > $$@.new
 	cmp -s $$@.new $$@ || mv $$@.new $$@
 	rm -f $$@.new
@@ -155,10 +173,19 @@ VIEWS_$(2) = $$(WORK_$(2))/views
 
 $(1)-views: $$(addprefix $$(VIEWS_$(2))/$(2),.lef _slow.lib _typical.lib _fast.lib .gds)
 
-$$(VIEWS_$(2))/$(2)_%.lib: $$(RESULTS_$(2))/6_final.gds constraints/$(2)_views.sdc flow/write_views.tcl flow/libraries.tcl
+# The writer's own view of each corner, then the view with its check tables measured again with the
+# level's derates (flow/view_checks.tcl, flow/view_arcs.py)
+# Both are timed on sign-off's extraction of the corner, which flat timing reads too.
+$$(foreach corner,slow typical fast,$$(VIEWS_$(2))/writer/$(2)_$$(corner).lib): \
+    $$(VIEWS_$(2))/writer/$(2)_%.lib: $$(RESULTS_$(2))/6_final.gds constraints/$(2)_views.sdc flow/write_views.tcl flow/libraries.tcl \
+    $$(addprefix $$(SIGNOFF_PARASITICS_$(2))/,SS.spef TT.spef FF.spef)
 	mkdir -p $$(@D)
 	VIEW_DB=$$(RESULTS_$(2))/6_final.odb VIEW_SDC=constraints/$(2)_views.sdc VIEW_CORNER=$$* VIEW_LIB=$$@ \
-	    $(PNR) -exit flow/write_views.tcl > $$(@D)/$(2)_$$*.log
+	    VIEW_SPEF=$$(call signoff_spef,$(2),$$*) $(PNR) -exit flow/write_views.tcl > $$(@D)/$(2)_$$*.log
+
+$$(foreach corner,slow typical fast,$$(VIEWS_$(2))/$(2)_$$(corner).lib): \
+    $$(VIEWS_$(2))/$(2)_%.lib: $$(VIEWS_$(2))/writer/$(2)_%.lib constraints/$(2)_func.sdc flow/view_checks.tcl flow/view_arcs.py
+	$$(call derated_view,$(2),$$*,$$<,$$@,$$(RESULTS_$(2))/6_final.odb,constraints/$(2)_func.sdc,constraints/$(2)_views.sdc,,$$(call signoff_spef,$(2),$$*))
 
 $$(VIEWS_$(2))/$(2).lef: $$(RESULTS_$(2))/6_final.gds flow/write_views.tcl flow/libraries.tcl
 	mkdir -p $$(@D)

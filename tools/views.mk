@@ -63,10 +63,25 @@ $(VIEWS_DIR_ecc_quadrant)/ecc_quadrant.lef: $(call views_layout,$(RESULTS_ecc_qu
 	$(call views_session,VIEW_DB=$(RESULTS_ecc_quadrant)/6_final.odb VIEW_CORNER=typical \
 	    VIEW_MACRO_LIBS="$(MACRO_LIBS_ecc_quadrant)" VIEW_LEF=$@,flow/write_quadrant_views.tcl,$(VIEWS_OUT)/logs/ecc_quadrant_lef.log)
 
-$(VIEWS_DIR_ecc_quadrant)/ecc_quadrant_%.lib: $(call views_layout,$(RESULTS_ecc_quadrant)/6_final.gds $(TILE_VIEWS)/ecc_tile_%.lib) \
+# The writer's view of each corner, then the view with its check tables measured again with the quadrant's
+# derates, with the tiles as their views; both on sign-off's extraction of the corner
+SIGNOFF_PARASITICS_ecc_quadrant ?= build/signoff/ecc_quadrant.full/parasitics
+QUADRANT_FUNCTIONAL_SDC = constraints/ecc_quadrant_func.sdc
+QUADRANT_VIEWS_SDC = constraints/ecc_quadrant_views.sdc
+
+$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR_ecc_quadrant)/writer/ecc_quadrant_$(corner).lib): \
+    $(VIEWS_DIR_ecc_quadrant)/writer/ecc_quadrant_%.lib: $(call views_layout,$(RESULTS_ecc_quadrant)/6_final.gds \
+    $(TILE_VIEWS)/ecc_tile_%.lib $(addprefix $(SIGNOFF_PARASITICS_ecc_quadrant)/,SS.spef TT.spef FF.spef)) \
     constraints/ecc_quadrant_views.sdc flow/write_quadrant_views.tcl flow/libraries.tcl
+	mkdir -p $(@D)
 	$(call views_session,VIEW_DB=$(RESULTS_ecc_quadrant)/6_final.odb VIEW_CORNER=$* VIEW_SDC=constraints/ecc_quadrant_views.sdc \
-	    VIEW_MACRO_LIBS="$(MACRO_LIBS_ecc_quadrant)" VIEW_LIB=$@,flow/write_quadrant_views.tcl,$(VIEWS_OUT)/logs/ecc_quadrant_$*_lib.log)
+	    VIEW_MACRO_LIBS="$(MACRO_LIBS_ecc_quadrant)" VIEW_SPEF=$(call signoff_spef,ecc_quadrant,$*) VIEW_LIB=$@,\
+	    flow/write_quadrant_views.tcl,$(VIEWS_OUT)/logs/ecc_quadrant_$*_lib.log)
+
+$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR_ecc_quadrant)/ecc_quadrant_$(corner).lib): \
+    $(VIEWS_DIR_ecc_quadrant)/ecc_quadrant_%.lib: $(VIEWS_DIR_ecc_quadrant)/writer/ecc_quadrant_%.lib \
+    constraints/ecc_quadrant_func.sdc flow/view_checks.tcl flow/view_arcs.py
+	$(call derated_view,ecc_quadrant,$*,$<,$@,$(RESULTS_ecc_quadrant)/6_final.odb,$(QUADRANT_FUNCTIONAL_SDC),$(QUADRANT_VIEWS_SDC),$(MACRO_LIBS_ecc_quadrant),$(call signoff_spef,ecc_quadrant,$*))
 
 $(VIEWS_DIR_ecc_quadrant)/ecc_quadrant.gds: $(call views_layout,$(RESULTS_ecc_quadrant)/6_final.gds)
 	mkdir -p $(@D)
@@ -78,7 +93,9 @@ VIEWS_FILES = $(VIEWS_TILE_COPIES) $(VIEWS_FILES_ecc_tile) $(VIEWS_FILES_ecc_qua
 views: $(VIEWS_FILES)
 	@echo "views: $(words $(VIEWS_FILES)) files in $(VIEWS_OUT)"
 
-# Compare the quadrant's timing views with its own timing on a sample of host, PHY and scan ports
+# Compare the writer's views of the quadrant with its own timing on a sample of host, PHY and scan ports
+# Their delay arcs ship as they are. Their check tables are measured again with the derates and compared
+# with flat timing by make views-model-compare.
 VIEWS_CHECK = $(VIEWS_OUT)/check
 VIEWS_CHECK_CORNERS ?= slow typical fast
 VIEWS_CHECK_PORTS ?= host_cmd_valid[0] host_wr_data[1000] host_rd_ready[7] phy_rd_cw[1000] scan_in[3] \
@@ -96,14 +113,14 @@ PORT_DB=$(RESULTS_ecc_quadrant)/6_final.odb PORT_CORNER=$(1) PORT_SDC=constraint
 endef
 
 # Compare every corner, then fail on any
-views-check: $(foreach corner,$(VIEWS_CHECK_CORNERS),$(VIEWS_DIR_ecc_quadrant)/ecc_quadrant_$(corner).lib)
+views-check: $(foreach corner,$(VIEWS_CHECK_CORNERS),$(VIEWS_DIR_ecc_quadrant)/writer/ecc_quadrant_$(corner).lib)
 	mkdir -p $(VIEWS_CHECK)
 	rm -f $(VIEWS_CHECK)/ports_* $(VIEWS_CHECK)/check_*
 	@failed=""; \
 	for corner in $(VIEWS_CHECK_CORNERS); do \
 	    echo "views-check: ecc_quadrant at the $$corner corner"; \
 	    $(call views_ports,$$corner,$(VIEWS_CHECK)/ports_$$corner.tsv); \
-	    python3 -B flow/check_liberty.py --liberty $(VIEWS_DIR_ecc_quadrant)/ecc_quadrant_$$corner.lib \
+	    python3 -B flow/check_liberty.py --liberty $(VIEWS_DIR_ecc_quadrant)/writer/ecc_quadrant_$$corner.lib \
 	        --timing $(VIEWS_CHECK)/ports_$$corner.tsv --cell ecc_quadrant --clock-pin mclk $(VIEWS_CHECK_TOLERANCE) \
 	        | tee $(VIEWS_CHECK)/check_$$corner.txt; \
 	    test $${PIPESTATUS[0]} -eq 0 || failed="$$failed $$corner"; \
@@ -114,7 +131,7 @@ views-check: $(foreach corner,$(VIEWS_CHECK_CORNERS),$(VIEWS_DIR_ecc_quadrant)/e
 # Show that the comparison fails on a view with one setup arc 20 ps off
 VIEWS_BAD_PORT = phy_rd_cw[1000]
 
-views-check-bad: $(VIEWS_DIR_ecc_quadrant)/ecc_quadrant_slow.lib
+views-check-bad: $(VIEWS_DIR_ecc_quadrant)/writer/ecc_quadrant_slow.lib
 	mkdir -p $(VIEWS_CHECK)/bad
 	$(call views_ports,slow,$(VIEWS_CHECK)/bad/ports_slow.tsv)
 	awk -v pin='pin("$(VIEWS_BAD_PORT)") {' ' \
