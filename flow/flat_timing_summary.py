@@ -104,6 +104,8 @@ def main():
     parser.add_argument("--output", required=True)
     parser.add_argument("--hold-target", type=float, default=0.0,
                         help="least hold slack in ps that every run must show")
+    parser.add_argument("--setup-target", type=float, default=0.0,
+                        help="least setup slack in ps that the func mode's slow run must show")
     args = parser.parse_args()
 
     runs = [parse(stem) for stem in args.stems]
@@ -137,8 +139,10 @@ def main():
         out.append(f"{name:<12} {run['setup'][0]:>9.1f} {run['setup'][1]:>12.1f} {run['setup'][2]:>8} "
                    f"{run['hold'][0]:>9.1f} {run['hold'][1]:>12.1f} {run['hold'][2]:>8} "
                    f"{tile_missing:>10} {top_missing:>9} {run['unconstrained']:>9} {run['seconds']:>6}")
-        if run["setup"][0] < 0:
-            failures.append(f"{name}: setup slack {run['setup'][0]:.1f}")
+        setup_target = args.setup_target if (run.get("mode"), run.get("corner")) == ("func", "slow") else 0.0
+        if run["setup"][0] < setup_target:
+            failures.append(f"{name}: setup slack {run['setup'][0]:.1f}"
+                            + (f", under the target of {setup_target:.1f}" if setup_target else ""))
         if run["hold"][0] < args.hold_target:
             failures.append(f"{name}: hold slack {run['hold'][0]:.1f}, under the target of {args.hold_target:.1f}")
         for note in run["notes"]:
