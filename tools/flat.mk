@@ -45,8 +45,9 @@ libs="$(call flat_libs,$(3))"; \
 echo $$? > $(4).rc
 endef
 
-# Release 1.1's target for hold in flat timing, in ps
+# Targets for hold in every run (release 1.1) and for setup in func mode at SS (release 1.2), in ps
 FLAT_HOLD_TARGET ?= 5
+FLAT_SETUP_TARGET ?= 15
 
 # Time every mode and corner, then tabulate
 flat-timing:
@@ -57,7 +58,7 @@ flat-timing:
 	@$(call flat_session,shift,slow,WC,$(FLAT_BUILD)/shift_slow)
 	@$(call flat_session,shift,fast,BC,$(FLAT_BUILD)/shift_fast)
 	python3 flow/flat_timing_summary.py --reference "$(FLAT_TILE_REFERENCE)" --hold-target $(FLAT_HOLD_TARGET) \
-	    --output $(FLAT_BUILD)/summary.txt $(foreach run,func_slow func_fast shift_slow shift_fast,$(FLAT_BUILD)/$(run))
+	    --setup-target $(FLAT_SETUP_TARGET) --output $(FLAT_BUILD)/summary.txt $(foreach run,func_slow func_fast shift_slow shift_fast,$(FLAT_BUILD)/$(run))
 
 # Show that a tile left out of read_spef, or a wrong instance path, stops the run with its reason
 FLAT_BAD_TILES ?= tile[0].u_tile tile[1].u_tile tile[2].u_tile tile[3].u_tile tile[4].u_tile tile[5].u_tile tile[6].u_tile
@@ -75,6 +76,11 @@ flat-timing-bad:
 	! python3 flow/flat_timing_summary.py --reference "$(FLAT_TILE_REFERENCE)" --hold-target 500 \
 	    --output $(FLAT_BUILD)/bad_target.txt $(foreach run,func_slow func_fast shift_slow shift_fast,$(FLAT_BUILD)/$(run))
 	grep -q "func fast: hold slack .*, under the target of 500.0" $(FLAT_BUILD)/bad_target.txt
+	@echo "flat-timing-bad: the same sessions held to a setup target of 500 ps must fail"
+	! python3 flow/flat_timing_summary.py --reference "$(FLAT_TILE_REFERENCE)" --setup-target 500 \
+	    --output $(FLAT_BUILD)/bad_setup_target.txt $(foreach run,func_slow func_fast shift_slow shift_fast,$(FLAT_BUILD)/$(run))
+	grep -q "func slow: setup slack .*, under the target of 500.0" $(FLAT_BUILD)/bad_setup_target.txt
+	! grep -q "shift slow: setup slack" $(FLAT_BUILD)/bad_setup_target.txt
 	@echo "flat-timing-bad: every case fails as it must"
 
 .PHONY: flat-timing flat-timing-bad
