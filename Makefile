@@ -170,6 +170,9 @@ signoff: prerequisites
 	    "quadrant-layout=$(MAKE) quadrant-final quadrant-final-report quadrant-bumps-check" \
 	    "quadrant-signoff=$(MAKE) quadrant-signoff" \
 	    "flat-timing=$(MAKE) flat-timing flat-timing-bad" \
+	    "views-compare=$(MAKE) views-compare" \
+	    "views-compare-bad=$(MAKE) views-compare-bad" \
+	    "views-model-compare=$(MAKE) views-model-compare" \
 	    "scan-shift=$(MAKE) scan-shift-tile scan-shift-quadrant scan-shift-bad" \
 	    "reset-x=$(MAKE) xprop xprop-bad" \
 	    "reports=$(MAKE) tile-reports quadrant-reports quadrant-census quadrant-latency quadrant-power-classes reports-bad" \
