@@ -397,3 +397,112 @@ in full once (the run records in ``runs/``).
      - The share is measured. The hold cells that the repairs placed are RVT
        but for one LVT buffer.
      - ``flow/report_cells.py`` on the routed quadrant (release run)
+
+Review of the change for release 1.2 (timing views against flat timing)
+-----------------------------------------------------------------------
+
+The plan's review of release 1.2 gave rows 38 to 42. One reviewer, given only the requirements, the
+specification's Clocking section and the proposed subsection Timing models of both levels, worked
+cases through it by reading and small calculations, and gave rows 43 to 50.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - #
+     - Finding and failing case
+     - Severity
+     - Resolution
+     - Run that covers it
+   * - 38
+     - The timing-model writer was expected to set the session's derates aside, so that a derated
+       session would write the same check arcs as a plain one.
+     - Serious
+     - Read from its output: the installed writer keeps derates and applies them to its delay arcs
+       too. The check tables are measured in a derated session and written into the writer's plain
+       view, whose delay arcs the parent derates once. The writer's derated tables agree with the
+       measured ones within -5.6 to +1.8 ps.
+     - ``make views-compare`` on release 1.1's layouts and on tile r3 and quadrant q2
+   * - 39
+     - Single-valued check arcs written at one transition fail when a layout delivers a faster
+       edge.
+     - Serious
+     - The writer makes 8 by 8 tables, and every point is measured, so each arc holds every edge in
+       its table. The comparison fails on an edge outside a table.
+     - ``make views-compare-bad`` (a view whose arcs on one pin start at 40 ps)
+   * - 40
+     - Comparing each class's worst path lets a bad arc on another pin pass.
+     - Serious
+     - Every pin and edge is compared. The bad case takes the derate out of one hold arc on
+       ``host_wr_data[100]``, which passes in the good comparison and is not its class's worst.
+     - ``make views-compare-bad``
+   * - 41
+     - A view may read a pin 10 ps worse, which costs flat setup, and the integrator has no flat
+       check.
+     - Serious
+     - Limits of 0.5 ps better, 3 ps worse on the tiles' host inputs and 10 ps worse elsewhere.
+       The quadrant's hand-off views are compared at every port in the integrator's context. Both
+       comparisons fail (row 50's cause), and the hand-off views' measured optimism, up to 1.4 ps,
+       is stated in the integration notes, not carried as an allowance.
+     - ``make views-compare``, ``make views-model-compare``
+   * - 42
+     - The writer may keep only the longest path of a delay arc, so hold from an output would be
+       timed on it.
+     - Minor
+     - The writer keeps an early arc. Hold at every tile output reads within -1.0 to +1.0 ps of
+       flat timing (q2).
+     - ``make views-compare``
+   * - 43
+     - Only ``func`` mode is compared, while hold is signed off in both.
+     - Serious
+     - Both modes are compared and recorded; the views are the same in both, and ``shift`` read
+       within 1.2 ps of ``func``. Each allowance takes the larger of the two.
+     - ``make views-compare`` (shift rows)
+   * - 44
+     - 5% derates cannot explain 50.7 ps on bits 38 and 39, so another cause would remain.
+     - Serious
+     - On release 1.1's layouts those pins read setup 21.1 to 23.1 ps better, of which the derates
+       were 23.9 to 24.7 ps. The 50.7 ps came from trial rc3, whose hold buffer fed the pins a slow
+       edge. The guard is derived from the new layouts.
+     - Comparison on release 1.1's layouts
+   * - 45
+     - The setup guard changes its definition and drops to 0 once the comparison passes, though the
+       layout tool's estimate before routing differs from sign-off.
+     - Serious
+     - The guard is defined once: the views' setup optimism (0 ps), the 15 ps that flat setup must
+       keep, and 11 ps by which flat setup came out under the guard after routing in q1. It stays.
+     - Flat timing (q2 +29.9 ps; release run)
+   * - 46
+     - The hold allowance from FF alone under-covers SS, and outputs get none.
+     - Serious
+     - The views leave up to 7.2 ps out at SS against 6 ps of allowance; hold at SS into the tiles
+       keeps more than 30 ps at sign-off and in flat timing. Outputs read no more than 1.0 ps better
+       and are held to the comparison's limits.
+     - Sign-off ``slack`` and flat timing at SS
+   * - 47
+     - The quadrant's hand-off views are never compared with anything, and their session's
+       uncertainty is unstated.
+     - Serious
+     - They are measured with no uncertainty, the tiles as their views, and compared with flat
+       timing at every port (``make views-model-compare``).
+     - ``make views-model-compare``
+   * - 48
+     - The hold allowance of the repair after global routing does not follow from the comparison.
+     - Serious
+     - Agreed. It covers the layout tool's estimate of the trunk before routing, which is not fixed
+       in this release, and it keeps release 1.0's figure. Listed as open.
+     - None in this release
+   * - 49
+     - The hold check was worded as the period less the slack, and the measurement's spread
+       against the writer is unexplained.
+     - Minor
+     - Worded as 0 less the hold slack. The spread (3,970 of 168,960 points over 0.5 ps) is listed
+       as unexplained; the clock table points stay the writer's.
+     - ``flow/view_checks.tcl`` without derates (run record)
+   * - 50
+     - Figures in the proposal could not be checked: the old 14 ps was extra or total, the -30 ps was
+       not derived, and a tool's message was quoted.
+     - Minor
+     - The 14 ps was over the clock's 8 ps. The -30 ps is derived from the long branches' hold at
+       FF (25 ps or more unpadded) and trial r1. The message stands only in ``tools/README.rst``.
+     - Tile trials r1 to r3

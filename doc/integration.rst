@@ -209,8 +209,8 @@ inside a tile. Both modes keep the functional budgets on the host and PHY
 ports.
 
 Sign-off assumed 27 ps of setup and 8 ps of hold uncertainty for both clocks,
-22 ps of hold uncertainty at the tiles' ``clk`` pins (for the derates that the
-tiles' views leave out, as the specification's Clocking section derives),
+14 ps of hold uncertainty at the tiles' ``clk`` pins (for what the tiles' views
+still leave out, as the specification's Clocking section derives),
 5% early and late derates on cells and nets, and the drivers and loads below.
 Check that your drivers are no weaker and your loads no larger.
 
@@ -237,9 +237,12 @@ OpenROAD on the same layout, the views give the same port slack as the
 project's constraints within 0.4 ps (``make views-sdc-check``).
 
 The timing models are written one corner a session from constraints that
-carry only ``mclk`` and the functional case analysis. They hold the quadrant's
-delays alone, with no drivers, loads, budgets, uncertainty or derates, which your
-constraints must apply. They model functional mode only. ``scan_en`` is left
+carry only ``mclk`` and the functional case analysis, on sign-off's
+extraction. Their setup and hold tables count the quadrant's own 5% derates
+(late data and early clock for setup, early data and late clock for hold),
+measured with the tiles as their views. Their delay arcs carry no derate, and
+the models carry no drivers, loads, budgets or uncertainty, which your
+constraints must apply, derates on the delay arcs included. They model functional mode only. ``scan_en`` is left
 free in them, so that the ends of the chains keep their scan arcs against
 ``mclk``. You time shift mode from the netlist, the parasitics and the
 ``shift`` constraint views, with the tile's views for the eight tiles.
@@ -382,8 +385,9 @@ The views and analyses leave out the following.
 
 * The timing models cover functional mode only. Shift mode must be timed from
   the netlist, the parasitics and the ``shift`` constraints.
-* The timing models carry the clock insertion without derate, and no
-  drivers, loads or uncertainty. Your constraints add them, derates included.
+* The timing models' delay arcs carry no derate, and the models no drivers,
+  loads or uncertainty. Your constraints add them. Their check tables count
+  the quadrant's derates.
 * ASAP7 has one set of extraction rules, so one extraction stands for all
   corners, and the three parasitics files are the same.
 * The resolved constraint views match sign-off's port timing in OpenROAD. The
@@ -399,23 +403,23 @@ The views and analyses leave out the following.
   by 1.2 and fails above 3%.
 * Sign-off checks setup at SS and hold at SS and FF. The typical views are
   written but not signed off.
-* The tile's views read hold into the tile about 10 ps better at FF than
-  flat timing does, since they carry its clock insertion without derate. The
-  tile's host inputs have a minimum input delay of -20 ps for this reason, the
-  quadrant's constraints give the tiles' ``clk`` pins 22 ps of hold
-  uncertainty, and flat timing across the hierarchy, with the budgets counted
-  from the top's registers as in the quadrant's own constraints, is run as a
-  separate check. Setup into a tile reads better at SS from the views than
-  flat, because the views leave the derates out of each input's path inside
-  the tile: about 12 ps on most inputs and 50.7 ps on bits 38 and 39 of
-  ``host_cmd``, which reach ``front.closed`` (release 1.1 record). The
-  constraints give it no allowance. The top's layout repairs guard it by
-  55 ps, and flat timing checks it. The latest flat result is in the README,
-  section Targets and results.
-* Hold at FF is the quadrant's thinnest margin on its own reading: +2.8 ps in
-  shift mode and +3.4 ps in func mode from ``host_cmd`` bit 38 into tile 7
-  (release 1.1), with the 22 ps at the tiles' pins. Those bits meet hold and
-  flat setup in a window of a few picoseconds. A host controller whose
+* The timing models were compared with flat timing of the quadrant at every
+  port and edge, in the context of ``constraints/ecc_quadrant_context.sdc``
+  (this section's drivers and loads, 5% derates, every port at the clock's
+  edge): they read between 2.9 ps worse and 1.4 ps better (hold at SS on
+  ``scan_in``), and hold at FF at most 0.7 ps better (release 1.2's layouts,
+  ``make views-model-compare``). Add 1 ps of hold uncertainty at FF, 2 ps at
+  SS and 1 ps of setup uncertainty to your constraints for the models, or time
+  the quadrant flat.
+* The tiles' views, which the quadrant's own timing reads, count the tile's
+  derates in their check tables and read hold at most 1.8 ps better than flat
+  timing on the host and PHY inputs and up to 5.3 ps at FF on the
+  configuration inputs (release 1.2's layouts, ``make views-compare``). The
+  constraints give the tiles' ``clk`` pins 6 ps more hold uncertainty for it,
+  and flat timing across the hierarchy is run as a separate check.
+* Hold at FF is the quadrant's thinnest margin on its own reading: +6.0 ps in
+  shift mode and +7.5 ps in func mode from ``host_cmd_valid`` into tile 5
+  (release 1.2), with the 14 ps at the tiles' pins. A host controller whose
   ``host_*`` outputs change sooner after the clock than the budgets' minimum
   of 0 ps takes that margin first.
 * The two flip-flops of the reset synchronizer are on no chain.

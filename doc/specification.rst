@@ -616,16 +616,9 @@ clocks, since ``scan_clk`` takes the functional tree. Setup is checked at SS
 (0.63 V, 100 C) and hold at SS and FF, with 5% early and late derates on
 cells and nets.
 
-In the quadrant's constraints the tiles' ``clk`` pins take 22 ps of hold
-uncertainty in both modes, 14 ps over the clock's own. A tile's timing view
-holds the tile's clock insertion (about 137 ps at FF) and each input's
-shortest path inside the tile within that input's hold check, where flat
-timing derates both by 5%. Over the tile's inputs that adds 9.5 to 13.4 ps at
-FF (the fast view of tile run 16), which the 14 ps cover. The pins take it
-only where the tiles are timing views; flat timing reads the tiles' own cells
-and derates them itself. Setup into the tiles has the same cause in the other
-direction (5% of about 240 ps of insertion at SS) and gets no allowance:
-flat timing checks it, and passes.
+In the quadrant's constraints the tiles' ``clk`` pins take more hold
+uncertainty than the clock's own, for what the tiles' timing views leave out
+of a hold check; section Timing models of both levels derives the figure.
 
 ``mclk`` enters at the middle of the north edge, over the central channel
 between tiles 3 and 4. The clock mux sits at the root, and ``scan_clk`` comes
@@ -739,14 +732,8 @@ budget is changed for it, and no exception is added.
   The ``shift`` pass gets none, so that it does not pad the host inputs, whose
   setup it cannot see.
 * Setup into the tiles is guarded in every repair that can pad a path into
-  them. The tiles' views leave the 5% derates out of each input's path inside
-  the tile, and bits 38 and 39 of each tile's ``host_cmd`` reach
-  ``front.closed`` through an OR4 and an OA21, so flat timing read their setup
-  50.7 ps worse than the quadrant's own timing. The repairs give the tiles'
-  ``clk`` pins 55 ps more setup uncertainty (``TILE_SETUP_GUARD``). Those two
-  bits meet hold and flat setup in a window of a few picoseconds, and with the
-  guard their hold reads +3.4 ps in ``func`` and +2.8 ps in ``shift`` mode at
-  FF, under the +5 ps target, which stays open.
+  them, by 26 ps more setup uncertainty at the tiles' ``clk`` pins
+  (``TILE_SETUP_GUARD``, derived in section Timing models of both levels).
 * The layout tool counts a ``-min`` output delay from the reference's late
   arrival and credits the common clock path, and read the PHY write outputs
   about 42 ps worse at FF than sign-off (``phy_wr_cw``, +4.6 ps against
@@ -772,6 +759,115 @@ quadrant's sign-off configuration, ``make flat-timing`` holds flat hold to
 +5 ps, and ``make quadrant-census`` holds the count.
 
 
+Timing models of both levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each level hands its parent a timing view per corner, and the parent's own
+timing reads the level through it: the quadrant's timing reads the eight
+tiles through the tile's views, and chip integration reads the quadrant
+through its hand-off views. Release 1.1's views were written by the layout
+tool's timing-model writer from a session without derates, and the quadrant's
+timing read setup into a tile 11 to 26 ps better than flat timing on the host
+inputs and hold at FF 7.5 to 14.9 ps better (release 1.1's layouts, every pin
+and edge, ``make views-compare``). The repairs then needed a 55 ps setup guard
+and the constraints 14 ps of hold uncertainty at the tiles' ``clk`` pins.
+
+What the installed writer makes was read from its output before any change:
+
+* Setup and hold arcs are tables of 8 by 8 values, by the ``clk`` pin's
+  transition (0 to about 308 ps) and by the input's own (0 ps to the pin's
+  maximum transition, about 320 ps), on 660 of the tile's inputs.
+* Delay arcs from ``clk`` are tables by the clock's transition and the load,
+  each with a second, earlier arc in a group with an ``sdf_cond``, which the
+  parent takes for hold. Six inputs have combinational arcs.
+* The writer keeps the session's derates, where the plan had expected it to set
+  them aside (design review, row 38), and then derates its delay arcs too,
+  which the parent derates again.
+
+The views therefore count as follows:
+
+* Each setup and hold arc counts the paths inside the level with the level's
+  own 5% derates: late data and early clock for setup, early data and late
+  clock for hold. Its values are measured per input, edge and table point in a
+  session of the same layout with the level's derates
+  (``flow/view_checks.tcl``): each input arrives at 0 against the ``clk``
+  pin's edge, both transitions are set by ``set_input_transition``, no
+  uncertainty is set, and a setup check is the period less the setup slack, a
+  hold check 0 less the hold slack. A project
+  script writes them into the writer's tables (``flow/view_arcs.py``). Measured
+  without derates, the same session gives the writer's own tables within
+  -1.2 to +5.4 ps (mean +0.07 ps, tile run 16 at FF); the writer's derated
+  session gives the measured derated tables within -5.6 to +1.8 ps.
+* Each delay arc keeps the writer's value from a session without derates, so
+  that the parent's derates count it once.
+* Both are timed on sign-off's extraction of the corner, which flat timing
+  reads too. The layout tool's own extraction, which release 1.1's views used,
+  read hold into the tiles up to 9.5 ps differently (release 1.1's layouts);
+  the tile's views are written after the tile's sign-off for that reason.
+* Since every arc is a table, no single transition is chosen for it: each arc
+  holds every data edge from 0 ps to the pin's maximum transition, and every
+  ``clk`` edge in the table's range. The comparison below fails where a layout
+  delivers an edge outside an arc's table, faster than its first point or
+  slower than its last point or the pin's maximum transition, so no arc is
+  read beyond its table. The quadrant's hand-off views follow the same rule,
+  with hold arcs from 0 ps.
+
+``make views-compare`` reads the quadrant twice on the same routed layouts,
+once with the tiles as their views and once flat, and compares every pin of
+every tile and edge (``flow/pin_timing.tcl``, ``flow/compare_views.py``):
+setup at SS and hold at SS and FF. In ``func`` mode no pin may read more than
+0.5 ps better than flat timing, a tile's host input at most 3 ps worse, and any
+other pin at most 10 ps worse. It also reads flat timing with the tiles'
+derates taken off, on every cell or on the clock trees alone, which splits
+each difference into the derate on the tile's insertion, the derate on the
+path inside the tile, and the rest. ``make views-compare-bad`` shows it failing
+on a view with one hold arc's derate taken out, on a pin that is not its
+class's worst, and on a view whose arcs on that pin hold no edge as fast as
+the layout delivers.
+
+The allowances follow from the comparison, each from the largest difference
+of any single pin and edge, in either mode:
+
+* The tiles' ``clk`` pins take the clock's 8 ps of hold uncertainty plus the
+  largest hold optimism at FF of the tiles' views on any input, rounded up to
+  the picosecond and never less than 0: 5.6 ps in quadrant trial q1 and 5.3 ps
+  on release 1.2's layouts (``csr_rsp_data``), so 14 ps in all. A pin's own
+  uncertainty replaces the clock's for setup as well, so the pins also take the
+  clock's 27 ps of setup uncertainty. Without it, sign-off had read setup into
+  the tiles 27 ps better than flat timing since release 1.0.
+* The repairs' setup guard at the tiles' ``clk`` pins (``TILE_SETUP_GUARD``,
+  26 ps) is the largest setup optimism at SS of the tiles' views on any input
+  (none, in q1 and q2), plus the 15 ps that flat setup must keep, plus 11 ps by
+  which flat setup after routing came out under the guard in q1
+  (``host_cmd_valid`` into tile 3: +12.5 ps under 23 ps). It stays when the
+  comparison passes.
+* The repair's hold allowance after global routing (``TILE_HOLD_ALLOWANCE``,
+  21 ps) covers the layout tool's estimate of the clock trunk before routing.
+  That estimate is not corrected in this release, and the figure is release
+  1.0's.
+
+On release 1.2's layouts the tiles' views read hold at most 1.0 ps better than
+flat timing on the host inputs and 1.8 ps on the PHY read data, but up to
+5.3 ps at FF and 7.2 ps at SS on the configuration inputs, and setup of
+``csr_rsp_valid`` up to 11.7 ps worse. What is left is the pin load: a view
+lumps each input's net inside the tile into the pin's capacitance, and the
+top's driver sees the lump where flat timing sees the wire's resistance. The
+limits of the comparison are therefore not met, and the allowance above covers
+the largest hold optimism. The quadrant's hand-off views read within -2.9 to
++1.4 ps of flat timing at every port.
+
+``host_cmd`` bits 38 and 39 (the opcode) reach the command registers straight
+from their input buffers and the channel's closed flag and command space
+through four gates. In tile run 16 the tile's hold repair padded them ahead
+of the input buffer, on the port's own net, with three BUFx4 (124 ps at SS),
+because the command registers were short; that padding lay on the path into
+``front.closed`` too, whose flat setup read +4.5 ps in release 1.1. The tile
+now keeps those two nets out of its repairs, so that the padding goes behind
+the input buffer onto the short branches alone, and their minimum input delay
+is -30 ps, 10 ps below the other host inputs, which the long branches absorb
+without padding (25 ps or more of hold at FF left). A trial at -50 ps padded
+the long branches too.
+
 Port budgets
 ------------
 
@@ -796,11 +892,10 @@ output and about 40 ps of setup for an ASAP7 flip-flop at SS, and about
      - 470 ps
      - The quadrant's 410 ps, plus 60 ps for the top's port buffer and the
        wire across the south strip. The tile keeps 412 ps less uncertainty.
-       The inputs' minimum of -20 ps makes the tile pad its own short paths:
-       flat timing reads hold into the tile about 10 ps worse at FF than the
-       quadrant does from the tile's views, which carry the tile's clock
-       insertion without the 5% derate. The quadrant's side of the same gap
-       is the hold uncertainty on the tiles' ``clk`` pins (Clocking).
+       The inputs' minimum of -20 ps makes the tile pad its own short paths,
+       which release 1.0's views read about 10 ps too well at FF. Bits 38
+       and 39 of ``host_cmd`` and ``host_rd_ready`` take -30 ps, padded
+       behind their input buffers (Clocking, Timing models of both levels).
    * - ``phy_rd_valid``, ``phy_rd_cw``
      - 150 ps
      -
