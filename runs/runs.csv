@@ -64,3 +64,8 @@ quadrant_m1,2026-12-21,dd8143f,ecc_quadrant,route,0,0,5.9,,,,,,,working tree: rc
 quadrant_m2,2026-12-21,dd8143f,ecc_quadrant,route,0,0,8.4,,,,,,,working tree: m1 with 24 ps at the tiles; 7397 hold buffers; flat setup -13.9 ps; not kept
 quadrant_p1,2026-12-21,dd8143f,ecc_quadrant,route,0,0,12.8,,,,,,,working tree: m2 with the setup of host_cmd bit 39 guarded by 30 ps; 7528 hold buffers; flat setup -13.0 ps; not kept
 quadrant_p2,2026-12-21,dd8143f,ecc_quadrant,route,0,0,10.2,,,,,,,working tree: p1 with 45 ps; 7460 hold buffers; flat setup -14.3 ps; not kept
+tile_r1,2026-12-22,9f5dcc1,ecc_tile,route,,,,,,,,,,working tree: host_cmd bits 38 and 39 kept out of the repairs with -50 ps minimum input delay; the long branches were padded too (setup from bit 38 into command_space +44.1 -> +26.7 ps in the tile); not kept
+tile_r2,2026-12-22,9f5dcc1,ecc_tile,route,0,0,7.8,,,8980.2,41944,52.5,1.6,working tree: the same at -30 ps; setup from bit 38 into front.closed +20.2 -> +84.1 ps in the tile; the layout tool's reading (setup +31.9 ps at SS)
+tile_r3,2026-12-22,9209230,ecc_tile,route,0,0,9.7,,,8974.9,42214,52.5,,r2 with host_rd_ready too; the layout tool's reading (setup +25.3 ps at SS); release 1.2's tile; rebuilt from its tree stage in the same folder and in another with the same DEF
+quadrant_q1,2026-12-22,9f5dcc1,ecc_quadrant,route,0,0,2.1,,,,,,,working tree: tile r2 with derated views; 15 ps hold uncertainty at the tiles' pins; guard 23 ps; 7157 hold buffers; sign-off hold FF +3.7/+2.1 ps; flat setup +12.5 ps; not kept
+quadrant_q2,2026-12-22,9209230,ecc_quadrant,route,0,0,6.0,,,,,,,tile r3 with derated views on sign-off's extraction; 14 ps hold and 27 ps setup uncertainty at the tiles' pins; guard 26 ps; 6754 hold buffers; sign-off hold FF +7.5/+6.0 ps, setup SS +30.8 ps; flat setup +29.9 ps, flat hold +8.1 ps; release 1.2's quadrant

@@ -1,0 +1,145 @@
+Release 1.2: timing views against flat timing
+=============================================
+
+Release 1.1 (c6535c6) left hold at FF at the quadrant at +3.4 ps in ``func`` and +2.8 ps in
+``shift`` mode on sign-off's reading, and flat setup at SS at +4.5 ps, because the tiles' views
+read the paths into a tile better than flat timing and the repairs and constraints carried
+allowances for it. This release writes views whose check tables count each level's derates,
+compares them with flat timing pin by pin, derives the allowances again from that comparison, and
+moves the padding of three tile inputs behind the fork inside the tile.
+
+The comparison on release 1.1's layouts
+---------------------------------------
+
+``flow/pin_timing.tcl`` read tile run 16 and quadrant run g2 twice in each mode and corner, with
+the tiles as their views and flat, both on sign-off's extraction, and twice more flat with the
+tiles' derates taken off (every cell and net, or the clock trees alone). ``flow/compare_views.py``
+lists every pin and edge; its output is ``runs/release_1_2_compare_r11.txt``. Positive figures
+read the view better than flat timing (ps):
+
+=================================== ============== ============== ==============
+Class                               Setup at SS    Hold at SS     Hold at FF
+=================================== ============== ============== ==============
+``host_cmd`` bits 38 and 39         +21.1 to +23.1 +18.2 to +20.8 +10.5 to +11.3
+``host_cmd`` bits 0 to 37           +11.8 to +21.2 +17.0 to +24.5 +9.8 to +13.0
+``host_wr_data``, ``host_wr_mask``  +11.1 to +25.7 +11.8 to +27.7 +7.5 to +14.1
+PHY read data in                    +8.1 to +39.8  +11.5 to +29.7 +6.9 to +14.9
+Configuration in                    +4.8 to +18.0  +17.6 to +28.0 +8.8 to +16.1
+Outputs to the host                 -8.9 to +0.1   -0.5 to +8.0   -0.7 to +2.6
+Outputs to the PHY write registers  -12.8 to +0.4  -0.8 to +11.5  -0.9 to +4.5
+=================================== ============== ============== ==============
+
+The shift mode read within 1.2 ps of ``func``. The breakdown assigns each difference over 2 ps:
+
+* Derates inside the tile: the 5% on the tile's insertion gave 9.3 to 11.0 ps at SS and 5.7 to
+  6.5 ps at FF on every input, and the 5% on the path inside the tile the rest of the derate, up
+  to 27.4 ps at SS on ``phy_rd_cw[37]``. On bits 38 and 39 the derates made 23.9 to 24.7 ps of
+  setup. The 50.7 ps of trial rc3 is not reproduced on these layouts: there a hold buffer's slow
+  edge fed the same pins.
+* Extraction: the views were timed on the layout tool's own extraction, flat timing on
+  sign-off's. With derated views, flat timing on the layout tool's extraction left hold at FF
+  within -0.8 to +2.2 ps (``csr_rsp_data`` +5.5 ps), where sign-off's extraction gave up to
+  +6.2 ps.
+* Load: the view lumps each pin's net inside the tile into its pin capacitance, and the top's
+  driver sees that lump where flat timing sees the wire's resistance. On ``host_wr_data[232]`` of
+  tile 2 the top's BUFx2 took 20.9 ps in the view and 18.9 ps flat. The tiles' ``clk`` pins load
+  the taps the same way, which moved the top's registers and with them the port budgets' reference
+  by 0.3 ps at FF and 0.6 ps at SS.
+* Outputs: with the tiles' derates off, flat timing and the view's early delay arcs, which the
+  parent derates, agree within a few ps; the hold at SS of ``phy_wr_cw`` read up to 11.5 ps
+  better, from extraction as above.
+
+The timing-model writer
+-----------------------
+
+Its output holds 8 by 8 setup and hold tables (clock pin's transition by the input's), delay arcs
+by clock transition and load with an early arc for hold, and six combinational arcs. A session with
+derates (tile run 16, FF) changed 47,536 lines of the view: the installed writer keeps derates and
+applies them to the delay arcs too. ``flow/view_checks.tcl`` measures the tables in a derated
+session instead, and the writer's derated tables agree with it within -5.6 to +1.8 ps; measured
+without derates, it gives the writer's plain tables within -1.2 to +5.4 ps (mean +0.07 ps; 3,970 of
+168,960 points more than 0.5 ps apart, the largest on ``csr_rsp_data[8]`` setup, not explained).
+
+Trial runs
+----------
+
+The tile was built three times, each signed off in part or in full, and the quadrant twice.
+
+===== ========================================================== ========= ========= ========
+Tile  Change                                                     Setup SS  Hold FF   Util.
+===== ========================================================== ========= ========= ========
+16    release 1.1                                                +18.1     +8.9      52.5%
+r1    bits 38, 39 kept nets and -50 ps minimum input delay       not read  not read  not read
+r2    the same at -30 ps                                         +31.9     +7.8      52.5%
+r3    r2 with ``host_rd_ready`` too                              +25.3     +9.7      52.5%
+===== ========================================================== ========= ========= ========
+
+(the layout tool's reading after routing, ps; r1 was read only on the paths of bits 38 and 39,
+and its folder was later built again from r3's inputs, which gave r3's figures.) In r1, 30 ps took the padding off the port's net
+but also padded the long branches: setup in the tile from bit 38 into ``command_space`` fell from
++44.1 to +26.7 ps. In r2 the long branches kept 25 ps or more of hold at FF unpadded and their
+setup in the tile rose to +84.1 (``front.closed``) and +87.4 ps (``command_space``).
+``host_rd_ready`` was the quadrant's worst hold in q1; in r3 its short branches (credit and count
+registers) gained 10 ps and its long branch (clock-gate enables) kept its setup.
+
+===== ===================================================== ======= ============= ======= =======
+Run   Change                                                Hold    Hold FF,      Flat    Flat
+                                                            buffers func / shift  setup   hold
+===== ===================================================== ======= ============= ======= =======
+g2    release 1.1                                           7,127   +3.4 / +2.8   +4.5    +7.0
+q1    tile r2 with derated views, 15 ps at the tiles' pins, 7,157   +3.7 / +2.1   +12.5   +9.1
+      guard 23 ps
+q2    tile r3, 14 ps hold and 27 ps setup uncertainty at    6,754   +7.5 / +6.0   +29.9   +8.1
+      the tiles' pins, guard 26 ps
+===== ===================================================== ======= ============= ======= =======
+
+In q1 sign-off read setup into tile 3 at +40.1 ps and flat timing at +12.5 ps on the same pin: the
+hold uncertainty that the constraints set on the tiles' ``clk`` pins replaced the clock's 27 ps of
+setup uncertainty there, so sign-off's setup figure into the tiles had been 27 ps optimistic since
+release 1.0 (release 1.1's +55.7 ps among them). The pins now repeat the clock's setup
+uncertainty, and q2's sign-off reads +30.8 ps against flat timing's +29.9 ps.
+
+Allowances
+----------
+
+=========================================== ======= ======= ==========================================
+Allowance                                   1.1     1.2     Derivation
+=========================================== ======= ======= ==========================================
+Hold uncertainty over the clock's at the    14 ps   6 ps    largest hold optimism at FF of the tiles'
+tiles' ``clk`` pins                                         views on any input: 5.6 ps (q1), 5.3 ps
+                                                            (q2), both ``csr_rsp_data``
+Setup guard into the tiles in the repairs   55 ps   26 ps   views' setup optimism on inputs 0 ps (q1,
+                                                            q2), flat setup target 15 ps, and 11 ps
+                                                            by which flat setup came out under the
+                                                            guard after routing (q1)
+Hold allowance at the tiles in the repair   21 ps   21 ps   not derived again: the layout tool's
+after global routing                                        estimate of the trunk before routing is
+                                                            not fixed (release 1.0's figure)
+=========================================== ======= ======= ==========================================
+
+The views against flat timing on release 1.2's layouts
+-------------------------------------------------------
+
+On tile r3 and quadrant q2 (``runs/release_1_2_compare.txt``), ``func`` mode:
+
+=================================== ============== ============== ==============
+Class                               Setup at SS    Hold at SS     Hold at FF
+=================================== ============== ============== ==============
+``host_cmd`` bits 38 and 39         -1.6 to -1.0   -0.5 to +0.2   +0.1 to +0.4
+``host_cmd`` bits 0 to 37           -1.8 to -1.0   -0.5 to +0.3   +0.1 to +0.5
+``host_wr_data``, ``host_wr_mask``  -2.9 to -1.0   -0.5 to +0.9   +0.1 to +1.0
+PHY read data in                    -2.3 to -0.1   +0.3 to +1.8   +0.3 to +1.3
+Configuration in                    -11.7 to -0.2  +0.3 to +7.2   +0.4 to +5.3
+Outputs to the host                 -0.1 to +1.5   -0.4 to +1.0   -0.7 to +0.1
+Outputs to the PHY write registers  -0.9 to +0.8   -1.0 to +0.5   -0.8 to +0.0
+=================================== ============== ============== ==============
+
+13,106 of 104,768 items fail the limits: hold read up to 7.2 ps better (the configuration inputs,
+whose nets inside the tile are the longest, 11 fF) and 0.5 to 1.8 ps better on many data inputs,
+and setup of ``csr_rsp_valid`` up to 11.7 ps worse. The rest is the lumped pin load above. A probe
+that set the minimum capacitance of ``csr_rsp_data[4]`` to 2 fF, which the timer takes for hold,
+moved its hold reading from 4.5 ps better than flat timing to 9.8 ps worse: the lever works, but
+an effective capacitance depends on the driver, which the view cannot know. The target stays
+open. The quadrant's hand-off views, read in the integrator's context
+(``constraints/ecc_quadrant_context.sdc``), come within -2.9 to +1.4 ps of flat timing at every
+port (``runs/release_1_2_compare_model.txt``); 9,802 of 76,854 items read more than 0.5 ps better.
