@@ -183,7 +183,7 @@ env FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_WORK=$(MODEL_BUILD)/$$run FLAT_LI
     || { tail -5 $(basename $(2)).log; echo "views-model-compare: FAIL the $$run reading"; exit 1; }
 endef
 
-views-model-compare:
+views-model-compare: $(MODEL_VIEWS)/ecc_quadrant_slow.lib $(MODEL_VIEWS)/ecc_quadrant_fast.lib
 	rm -rf $(MODEL_BUILD) && mkdir -p $(MODEL_BUILD)
 	python3 -B flow/context_wrapper.py $(FLAT_TOP_NETLIST) ecc_quadrant $(MODEL_BUILD)/wrapper.v
 	@echo "views-model-compare: $(words $(MODEL_RUNS)) readings of $(FLAT_TOP_NETLIST) with $(MODEL_VIEWS)"
