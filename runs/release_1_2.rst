@@ -143,3 +143,28 @@ an effective capacitance depends on the driver, which the view cannot know. The 
 open. The quadrant's hand-off views, read in the integrator's context
 (``constraints/ecc_quadrant_context.sdc``), come within -2.9 to +1.4 ps of flat timing at every
 port (``runs/release_1_2_compare_model.txt``); 9,802 of 76,854 items read more than 0.5 ps better.
+
+The top against release 1.1
+---------------------------
+
+On quadrant q2 (``flow/report_cells.py``, ``make quadrant-latency`` and
+``make quadrant-power-classes`` with the activity and TT extraction of a sign-off ``power`` run on
+the same layout):
+
+======================================= ================ ================
+Figure                                  Release 1.1 (g2) Release 1.2 (q2)
+======================================= ================ ================
+Top cells, placed                       34,783           34,809
+SLVT share, top                         2.4%             0.9%
+Top's registers' latency, SS / FF       642.6 / 417.3 ps 622.0 / 405.4 ps
+Hold buffers, tree / global route       4,981 / 2,146    4,714 / 2,040
+Power: hold buffers                     1.168 mW         1.129 mW
+Power: clock tree                       4.958 mW         4.855 mW
+Power: registers                        10.970 mW        11.001 mW
+Power: other logic                      6.792 mW         6.687 mW
+Power: top's own cells                  23.889 mW        23.672 mW
+======================================= ================ ================
+
+The latency fell by 20.6 ps at SS with the same trunk and settings; its breakdown puts 84.6 ps in
+the ``mclk`` port buffer and the mux at SS, and the cause of the change was not traced. The setup guard of 26 ps in place of 55 ps let the repairs leave more of the top
+in RVT.
