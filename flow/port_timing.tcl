@@ -8,9 +8,14 @@ set corner $::env(PORT_CORNER)
 set process [read_corner_libraries $corner [optional_env PORT_MACRO_LIBS]]
 read_db $::env(PORT_DB)
 
-# Time the layout on its extracted wires with the views' constraints
+# Time the layout with the views' constraints, on sign-off's extraction where PORT_SPEF names it,
+# as the views are written
 read_sdc $::env(PORT_SDC)
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+if {[info exists ::env(PORT_SPEF)] && $::env(PORT_SPEF) ne ""} {
+    read_spef $::env(PORT_SPEF)
+} else {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+}
 set_propagated_clock [all_clocks]
 set clocks [get_clocks -quiet *]
 if {[llength $clocks] != 1} {
