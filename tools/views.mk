@@ -106,6 +106,7 @@ VIEWS_CHECK_TOLERANCE = --tolerance-ps 3 --tolerance-percent 2
 # $(1) corner, $(2) table
 define views_ports
 PORT_DB=$(RESULTS_ecc_quadrant)/6_final.odb PORT_CORNER=$(1) PORT_SDC=constraints/ecc_quadrant_views.sdc \
+    PORT_SPEF=$(SIGNOFF_PARASITICS_ecc_quadrant)/$$(case $(1) in slow) echo SS;; typical) echo TT;; *) echo FF;; esac).spef \
     PORT_MACRO_LIBS="$(MACRO_LIBS_ecc_quadrant)" PORT_LIST="$(VIEWS_CHECK_PORTS)" PORT_OUT=$(2) \
     $(PNR) -threads $(VIEWS_THREADS) -exit flow/port_timing.tcl > $(basename $(2)).log 2>&1 \
     && grep "^port_timing" $(basename $(2)).log \
