@@ -108,3 +108,18 @@ Rail  Tile      Quadrant     Sum        Sum x 1.2    Limit       Margin
 VDD   0.379%    1.549%       1.928%     2.313%       3%          0.687%
 VSS   0.400%    1.277%       1.677%     2.012%       3%          0.988%
 ===== ========= ============ ========== ============ =========== =======
+
+The release run of release 1.2, ``make signoff`` on a fresh clone of commit d097cf7, read tile r3
+and quadrant q2. The tile's worst VDD drop rose to 3.18 mV (0.455%) at a clock leaf buffer, and its
+VSS drop is 2.64 mV (0.377%). The quadrant's worst VDD drop is 12.3 mV (1.759%) at a leaf buffer of
+tile 1's bank tree, 1.5 mV more than release 1.1's worst tap, and its worst VSS drop 8.87 mV
+(1.267%) at tile 1's centre node, at 133.48 mW against 134.62 mW
+(``runs/ecc_quadrant_VDD_ir.png``, ``runs/ecc_quadrant_VSS_ir.png``). Why the worst VDD point moved
+from the tap to the bank leaf was not traced.
+
+===== ========= ============ ========== ============ =========== =======
+Rail  Tile      Quadrant     Sum        Sum x 1.2    Limit       Margin
+===== ========= ============ ========== ============ =========== =======
+VDD   0.455%    1.759%       2.214%     2.657%       3%          0.343%
+VSS   0.377%    1.267%       1.644%     1.973%       3%          1.027%
+===== ========= ============ ========== ============ =========== =======

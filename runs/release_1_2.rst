@@ -168,3 +168,48 @@ Power: top's own cells                  23.889 mW        23.672 mW
 The latency fell by 20.6 ps at SS with the same trunk and settings; its breakdown puts 84.6 ps in
 the ``mclk`` port buffer and the mux at SS, and the cause of the change was not traced. The setup guard of 26 ps in place of 55 ps let the repairs leave more of the top
 in RVT.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_JOBS=12`` ran on a fresh clone of commit d097cf7 beside the locked limits,
+with an empty home folder and a bare ``PATH``, on 2026-12-22 from 05:04 to 06:58 UTC (113.4
+minutes). Its prerequisite check found all 12 items; 11 of its 13 steps passed, and
+``views-compare`` and ``views-model-compare`` failed as the listed misses of ``tb/pending``. The
+routed DEFs and the tile's three views equal tile trial r3's and quadrant trial q2's byte for byte.
+The excerpt is ``runs/release_1_2_signoff.txt``.
+
+=================================================== ================ ================
+Target                                              Release 1.1      Release 1.2
+=================================================== ================ ================
+Tile sign-off                                       PASS, 28 checks  PASS, 28 checks
+Quadrant sign-off                                   OPEN, 29 of 30   PASS, 30 checks
+Hold at FF, quadrant, ``func`` / ``shift``          +3.4 / +2.8 ps   +7.5 / +6.0 ps
+Setup at SS, quadrant                               +55.7 ps         +30.8 ps
+Flat hold at FF, ``func`` / ``shift``               +7.7 / +7.0 ps   +9.1 / +8.1 ps
+Flat setup at SS                                    +4.5 ps          +29.9 ps
+Top hold buffers                                    7,127            6,754
+Quadrant power under the virus workload             134.62 mW        133.48 mW
+Tile power                                          13.84 mW         13.73 mW
+Clock slew, worst at TT                             48.7 ps          34.1 ps
+IR drop, tile, VDD / VSS                            0.379 / 0.400%   0.455 / 0.377%
+IR drop, quadrant, VDD / VSS                        1.549 / 1.277%   1.759 / 1.267%
+Combined IR at 1.2 times, VDD / VSS                 2.313 / 2.012%   2.657 / 1.973%
+SLVT share, tile / quadrant                         1.5 / 2.4%       2.3 / 0.9%
+=================================================== ================ ================
+
+``record`` passed on the tile's and the quadrant's figures, renewed with ``--record`` on the same
+layouts before the run (the tile's full sign-off of r3, and the quadrant's size, placement,
+routing, power, slack and levels on q2). The views check failed at d097cf7 on 20 of 40 checks a
+corner, because it still timed the quadrant's ports on the layout tool's extraction while the views
+read sign-off's; with 7e4152d and 0b0ade1 checked out in the same clone, ``make views`` (30 files)
+and its four checks passed.
+
+What the run left out, or did not meet:
+
+* The views' limit of 0.5 ps of optimism a pin and edge, at both levels (listed misses).
+* The repair's 21 ps hold allowance after global routing, not derived again.
+* The quadrant's drop on VDD rose by 0.21 points, with its worst point at a bank leaf buffer over
+  tile 1; the cause was not traced. The tile's SLVT share rose from 1.5% to 2.3%. Both stay within
+  their limits.
+* The typical views are written and compared with the layout, not signed off.

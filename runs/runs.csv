@@ -69,3 +69,4 @@ tile_r2,2026-12-22,9f5dcc1,ecc_tile,route,0,0,7.8,,,8980.2,41944,52.5,1.6,workin
 tile_r3,2026-12-22,9209230,ecc_tile,route,0,0,9.7,,,8974.9,42214,52.5,,r2 with host_rd_ready too; the layout tool's reading (setup +25.3 ps at SS); release 1.2's tile; rebuilt from its tree stage in the same folder and in another with the same DEF
 quadrant_q1,2026-12-22,9f5dcc1,ecc_quadrant,route,0,0,2.1,,,,,,,working tree: tile r2 with derated views; 15 ps hold uncertainty at the tiles' pins; guard 23 ps; 7157 hold buffers; sign-off hold FF +3.7/+2.1 ps; flat setup +12.5 ps; not kept
 quadrant_q2,2026-12-22,9209230,ecc_quadrant,route,0,0,6.0,,,,,,,tile r3 with derated views on sign-off's extraction; 14 ps hold and 27 ps setup uncertainty at the tiles' pins; guard 26 ps; 6754 hold buffers; sign-off hold FF +7.5/+6.0 ps, setup SS +30.8 ps; flat setup +29.9 ps, flat hold +8.1 ps; release 1.2's quadrant
+release_1_2,2026-12-22,d097cf7,ecc_quadrant,signoff,0,0,6.0,,0,4323.6,34809,,0.9,release run: make signoff on a fresh clone; SIGNOFF PASS at both levels; record compared; views' comparisons listed misses; DEFs equal tile r3 and quadrant q2

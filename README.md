@@ -11,57 +11,66 @@ and keeps each tile's error counts and first failing address. The tile
 
 ![Routed tile, with the TSV keep-out at its northeast corner](runs/ecc_tile_route.png)
 
-**Status: release 1.1, commit c6535c6, open on one target.** Release 1.1 changes only
-how the top's layout repairs hold (specification, Clocking, "Hold at the top"; run
-record `runs/release_1_1.rst`). One `make signoff` run on a fresh clone of c6535c6
-(`runs/release_1_1_signoff.txt`) passed 9 of 9 steps and gave SIGNOFF PASS for the tile
-and SIGNOFF OPEN for the quadrant: its 29 checks passed, `record` among them, and its
-`goals` check failed on release 1.1's goal for hold at FF (+5 ps), which reads +2.8 ps
-and is listed in `tb/pending` with its cause. Every target of release 1.0 holds, and
-`make views` and its checks passed on the same clone. Release 1.0 is commit 82ec258 (`runs/release_1_0.rst`,
-closing run `runs/closing_signoff.rst`).
+**Status: release 1.2, commit d097cf7, open on two targets.** Release 1.2 writes each
+level's timing views with setup and hold tables that count the level's own derates, compares them
+with flat timing pin by pin and edge by edge, derives the constraints' and repairs' allowances again
+from that comparison, and pads three tile inputs behind their input buffers (specification,
+Clocking, "Timing models of both levels"; run record `runs/release_1_2.rst`). One `make signoff`
+run on a fresh clone of d097cf7 (`runs/release_1_2_signoff.txt`) passed 11 of its 13 steps, with the other two listed misses, and gave SIGNOFF PASS for the tile (28 checks) and
+for the quadrant (30 checks), with every goal met and `record` compared at both levels. Its layouts
+equal tile trial r3 and quadrant trial q2 byte for byte. `make views` and its four checks passed in
+the same clone with 0b0ade1 checked out, which corrects the views check to time the layout on
+sign-off's extraction as the views now are (at d097cf7 it failed 20 of 40 checks a corner).
+Release 1.2's limits on the views' agreement with flat timing are missed, and both comparisons are
+listed in `tb/pending` with their figures and cause. Every other target of releases 1.0, 1.1 and
+1.2 holds. Release 1.1 is commit c6535c6 (`runs/release_1_1.rst`) and release 1.0 commit 82ec258
+(`runs/release_1_0.rst`).
 
-The layouts are tile run 16 (unchanged) and quadrant run g2. Every release 1.1 figure
-below comes from the release run on c6535c6 unless its row names another run, and
-every release 1.0 figure from the release run on 82ec258. Later commits change only
-documents and records. For hand-off, read `doc/integration.rst`; the tools and which
-one runs each step are in `tools/README.rst`.
+The layouts are tile trial r3 and quadrant trial q2.
+Every release 1.2 figure below comes from that run unless its row names another, and every release
+1.1 figure from c6535c6's release run. Later commits change only the views check (7e4152d,
+0b0ade1), documents and records. For
+hand-off, read `doc/integration.rst`; the tools and which one runs each step are in
+`tools/README.rst`.
 
 ## Targets and results
 
-| Target | Limit | Release 1.0 (82ec258) | Release 1.1 (c6535c6) | Run |
+| Target | Limit | Release 1.1 (c6535c6) | Release 1.2 (d097cf7) | Run |
 |---|---|---|---|---|
-| Hold at FF, quadrant, sign-off's reading | 1.1: at least +5 ps in both modes | func +2.5 ps, shift +1.2 ps | func +3.4 ps, shift +2.8 ps (missed, `tb/pending`) | quadrant sign-off `slack`, `goals` |
-| Hold at FF, flat timing | 1.1: at least +5 ps in both modes | +4.8 ps | func +7.7 ps, shift +7.0 ps | `make flat-timing` with sign-off's extraction |
-| Top hold buffers | 1.1: at most 8,000 | 10,672 (4,958 tree, 5,714 global route) | 7,127 (4,981 tree, 2,146 global route) | `make quadrant-census` (1.0 on its baseline rebuild) |
-| Quadrant power under the virus workload | 1.1: below 135.83 mW | 135.83 mW | 134.62 mW | sign-off `power`, `goals` |
-| Top's own power by class | recorded | hold buffers 3.25, clock tree 4.95, registers 10.99, other 5.91, total 25.10 mW (baseline rebuild) | hold buffers 1.17, clock tree 4.96, registers 10.97, other 6.79, total 23.89 mW | `make quadrant-power-classes` |
-| Top cells | 30,000 setting | 15,971 synthesized, 38,473 placed | 15,971 synthesized, 34,783 placed | `flow/report_cells.py` |
-| Clock latency, top's registers | recorded | 643.2 ps SS, 417.6 ps FF | 642.6 ps SS, 417.3 ps FF | `make quadrant-latency`, `runs/release_1_1_latency.txt` |
-| Setup at SS, tile | slack at least 0 | +20.4 ps | +20.4 ps | tile run 16, sign-off `slack` |
-| Hold at SS and FF, tile | slack at least 0 | +30.6 ps SS, +8.8 ps FF | +30.6 ps SS, +8.8 ps FF | tile run 16, sign-off `slack` |
-| Setup at SS, quadrant | slack at least 0 | +41.9 ps | +55.7 ps | sign-off `slack` (tiles by their views) |
-| Hold at SS, quadrant | slack at least 0 | +29.8 ps | +36.3 ps | sign-off `slack` |
-| Flat setup at SS | slack at least 0 | +21.0 ps | +4.5 ps (`host_cmd` bit 38 into tile 0) | `make flat-timing` |
-| Clock slew | at most 60 ps | 43.0 ps | 48.7 ps, at a lock-up latch at TT | sign-off `clocks` |
-| Host and PHY port budgets | 410 and 360 ps | in the quadrant's SDC | unchanged | sign-off `sdc` |
-| Read latency, throughput, masked-write interval | 6 cycles, 281.6 Gb/s, 8 cycles | 3, 281.63, 6.49 | unchanged (testbench locked) | testbench `+test=workload`, `+test=masked` |
-| Tile die | at most 19,550 um2 | 19,534.9 um2 | 19,534.9 um2 | sign-off `goals` |
-| Quadrant die | at most 188,000 um2 | 185,470 um2 | 185,470 um2 | sign-off `goals` |
+| Tiles' views against flat timing, every pin and edge, `func` | 1.2: none more than 0.5 ps better; host inputs at most 3 ps worse, others 10 ps | setup up to 39.8 ps better, hold at FF up to 16.1 ps better | hold up to 1.8 ps better on host and PHY inputs, 5.3 ps at FF and 7.2 ps at SS on the configuration inputs; setup of `csr_rsp_valid` 11.7 ps worse (missed, `tb/pending`) | `make views-compare` |
+| Quadrant's hand-off views against flat timing, every port and edge | 1.2: as above | not compared | -2.9 to +1.4 ps (missed, `tb/pending`) | `make views-model-compare` |
+| Hold at FF, quadrant, sign-off's reading | 1.1: at least +5 ps in both modes | func +3.4 ps, shift +2.8 ps | func +7.5 ps, shift +6.0 ps (`host_cmd_valid` into tile 5) | quadrant sign-off `slack`, `goals` |
+| Hold at FF, flat timing | 1.1: at least +5 ps in both modes | func +7.7 ps, shift +7.0 ps | func +9.1 ps, shift +8.1 ps | `make flat-timing` |
+| Setup at SS, flat timing, `func` | 1.2: at least +15 ps | +4.5 ps | +29.9 ps (`host_wr_valid` into tile 3) | `make flat-timing` |
+| Allowances | 1.2: each derived from a figure of this release | 14 ps hold at the tiles' pins, 55 ps setup guard, 21 ps repair allowance | 6 ps (from 5.6 and 5.3 ps), 26 ps (0 + 15 + 11 ps), 21 ps not derived again (open) | specification, Clocking |
+| Top hold buffers | 1.1: at most 8,000 | 7,127 | 6,754 (4,714 tree, 2,040 global route) | `make quadrant-census` |
+| Quadrant power under the virus workload | 1.1: below 135.83 mW | 134.62 mW | 133.48 mW | sign-off `power`, `goals` |
+| Top's own power by class | recorded | hold buffers 1.17, clock tree 4.96, registers 10.97, other 6.79, total 23.89 mW | hold buffers 1.13, clock tree 4.86, registers 11.00, other 6.69, total 23.67 mW | `make quadrant-power-classes` |
+| Top cells | recorded | 15,971 synthesized, 34,783 placed | 15,971 synthesized, 34,809 placed | `flow/report_cells.py` |
+| Clock latency, top's registers | recorded | 642.6 ps SS, 417.3 ps FF | 622.0 ps SS, 405.4 ps FF | `make quadrant-latency` |
+| Setup at SS, tile | slack at least 0 | +20.4 ps | +28.6 ps | tile sign-off `slack` |
+| Hold at SS and FF, tile | slack at least 0 | +30.6 ps SS, +8.8 ps FF | +16.2 ps SS, +9.2 ps FF | tile sign-off `slack` |
+| Setup at SS, quadrant | slack at least 0 | +55.7 ps, 27 ps too high (the tiles' pins lacked setup uncertainty) | +30.8 ps | sign-off `slack` |
+| Hold at SS, quadrant | slack at least 0 | +36.3 ps | +41.8 ps | sign-off `slack` |
+| Clock slew | at most 60 ps | 48.7 ps | 34.1 ps | sign-off `clocks` |
 | Tile utilization over core less keep-out | 51% to 53% | 52.5% | 52.5% | `flow/check_plan.py` |
-| Static IR drop, tile | at most 0.5% | 0.379% VDD, 0.400% VSS | 0.379% VDD, 0.400% VSS | sign-off `ir` |
-| Static IR drop, quadrant | at most 2.0% | 1.535% VDD, 1.279% VSS | 1.549% VDD, 1.277% VSS | sign-off `ir` |
-| Combined IR at 1.2 times the workload | at most 3% a rail | 2.296% VDD, 2.015% VSS | 2.313% VDD, 2.012% VSS | `make ir-combined`, `runs/ir_drop.rst` |
-| SLVT share | at most 25% a level | 1.5% tile, 0.6% quadrant | 1.5% tile, 2.4% quadrant | `flow/report_cells.py` |
+| Static IR drop, tile | at most 0.5% | 0.379% VDD, 0.400% VSS | 0.455% VDD, 0.377% VSS | sign-off `ir` |
+| Static IR drop, quadrant | at most 2.0% | 1.549% VDD, 1.277% VSS | 1.759% VDD, 1.267% VSS | sign-off `ir` |
+| Combined IR at 1.2 times the workload | at most 3% a rail | 2.313% VDD, 2.012% VSS | 2.657% VDD, 1.973% VSS | `make ir-combined` |
+| SLVT share | at most 25% a level | 1.5% tile, 2.4% quadrant | 2.3% tile, 0.9% quadrant | `flow/report_cells.py` |
+| Tile and quadrant die | at most 19,550 and 188,000 um2 | 19,534.9 and 185,470 um2 | unchanged | sign-off `goals` |
+| Read latency, throughput, masked-write interval | 6 cycles, 281.6 Gb/s, 8 cycles | 3, 281.63, 6.49 | unchanged (testbench locked) | testbench |
 | Line and branch coverage, mutants | 90%; 85% of 30, 70% of 20 | 100%, 100%; 30 of 30, 18 of 20 | unchanged | coverage and mutant checks |
 
-The release run's excerpt (`runs/release_1_1_signoff.txt`) gives the figures this
-table points to. The routed tile is drawn in `runs/ecc_tile_route.png`, and the
+Release 1.0's figures (82ec258) are in `runs/release_1_0.rst` and release 1.1's README table.
+
+The release run's excerpt (`runs/release_1_2_signoff.txt`) gives the figures this
+table points to, and `runs/release_1_2_compare.txt` and `runs/release_1_2_compare_model.txt` the views' comparisons. The routed tile is drawn in `runs/ecc_tile_route.png`, and the
 routed quadrant in `runs/ecc_quadrant_route.png` and, around its middle channel, in
 `runs/ecc_quadrant_route_middle.png`. The IR maps of both levels are
 `runs/ecc_tile_VDD_ir.png`, `runs/ecc_tile_VSS_ir.png`, `runs/ecc_quadrant_VDD_ir.png`
 and `runs/ecc_quadrant_VSS_ir.png`, read in `runs/ir_drop.rst`. The run records are
-`runs/release_1_1.rst` (release 1.1: baseline, trials and release), `runs/quadrant_clock_trunk.rst`,
+`runs/release_1_2.rst` (release 1.2: comparison on release 1.1's layouts, trials, allowances and release), `runs/release_1_1.rst` (release 1.1: baseline, trials and release), `runs/quadrant_clock_trunk.rst`,
 `runs/quadrant_runs17_18.rst`, `runs/rtl_counter_change.rst`, `runs/release_1_0.rst`,
 `runs/closing_signoff.rst` and the table `runs/runs.csv`.
 
@@ -77,6 +86,15 @@ Closed:
   that fixes hold alone, shift mode repaired at both, the PHY write outputs repaired as sign-off
   times them, and setup into the tiles guarded. The top's hold buffers fell from 10,672 to 7,127,
   2,718 of them on the PHY write outputs to 19, and the quadrant's power from 135.83 to 134.62 mW.
+- Release 1.2's timing models: the setup and hold tables of both levels' views count each level's
+  own derates, measured in a derated session on sign-off's extraction, and the delay arcs stay
+  plain for the parent to derate. The quadrant's hold at FF rose to +7.5 ps in func and +6.0 ps
+  in shift mode and flat setup to +29.9 ps. The tile pads `host_cmd` bits 38 and 39 and
+  `host_rd_ready` behind their input buffers. The tiles' `clk` pins take the clock's setup
+  uncertainty, whose absence had read setup into the tiles 27 ps too well since release 1.0.
+- The comparisons of the tiles' views and of the quadrant's hand-off views with flat timing, pin by
+  pin and edge by edge (`make views-compare`, `views-compare-bad`, `views-model-compare`), and
+  flat timing's setup target.
 - The hold census by path class and stage, the latency breakdown and the top's power by cell class
   (`make quadrant-census`, `quadrant-latency`, `quadrant-power-classes`), of release 1.0 and 1.1.
 - Flat timing across the hierarchy, in both modes at both corners, with sign-off's extraction and
@@ -88,19 +106,15 @@ Closed:
   seen to fail on a bad input.
 
 Open:
-- Hold at FF at the quadrant is +3.4 ps in func and +2.8 ps in shift mode, under release 1.1's
-  +5 ps (`tb/pending`). The worst ends are `host_cmd` bits 38 and 39 into the tiles. The tiles'
-  views read their setup into `front.closed` about 50 ps better than flat timing, and every trial
-  that met +5 ps of hold broke flat setup by 3.4 to 14.3 ps (`runs/release_1_1.rst`). A fix needs
-  the tile's views to carry the derates of their inputs' paths, or a shorter `front.closed` path
-  in the tile, and a tile re-signoff.
-- The layout tool estimates the clock trunk too fast before routing, which the repair makes up by
-  21 ps of hold uncertainty at the tiles' pins. The trunk's wire model in the layout was not
-  changed.
-- The trunk did not lower the clock latency (`runs/quadrant_clock_trunk.rst`), and release 1.1
-  did not change it.
-- Setup into the tiles has no allowance in the constraints for the derates that the tiles' views
-  leave out. The layout's repairs guard it, and flat timing checks it.
+- The views do not meet release 1.2's limit of 0.5 ps of optimism on every pin and edge
+  (`tb/pending`). With the derates counted and sign-off's extraction, what is left is the pins'
+  lumped load: the tiles' views read hold up to 5.3 ps better than flat timing at FF on the
+  configuration inputs and up to 1.8 ps on host and PHY inputs, and the quadrant's hand-off views
+  up to 1.4 ps at SS. The constraints' 6 ps at the tiles' pins covers the first; the integration
+  notes give the integrator the second. A driver-dependent pin load is not modelled.
+- The repair's 21 ps hold allowance at the tiles' pins after global routing is not derived again:
+  the layout tool's estimate of the clock trunk before routing is not corrected.
+- The trunk did not lower the clock latency (`runs/quadrant_clock_trunk.rst`).
 - The typical-corner views are written but not signed off.
 
 ## Building and checking
@@ -129,17 +143,20 @@ On a fresh clone of c6535c6 with an empty home folder, `.ci/run` passed 10 of 10
 13 minutes.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
-sign-off command on the tile and then on the quadrant, and runs flat timing,
-the scan shift simulation, the four-state reset check and the layout
+sign-off command on the tile and then on the quadrant (the tile's views are
+written between the two, from its sign-off extraction), and runs flat timing,
+the comparisons of both levels' views with flat timing (a listed miss each), the
+scan shift simulation, the four-state reset check and the layout
 reports with their bad cases. It also holds the routed tile to its
 utilization band, compares the committed bump feed points with the routed
 quadrant, and adds the two levels' IR drop at 1.2 times the workload's power.
 Before its first step it checks every tool, the flow and the Python modules
 listed below (`make prerequisites`), and stops there, naming each one that is
-missing. It runs outside CI; on a fresh clone of c6535c6 with
-`SIGNOFF_JOBS=12` it took 121.1 minutes. `make views` writes the hand-off
-views of both levels (2.2 minutes there), `make views-check` and `make views-sdc-check` compare
-them with the layouts' own timing, and `make pin-orders` writes the pin tables
+missing. It runs outside CI; on a fresh clone of d097cf7 with
+`SIGNOFF_JOBS=12` it took 113.4 minutes. `make views` writes the hand-off
+views of both levels, `make views-check` compares the writer's timing models with
+the quadrant's own timing on sign-off's extraction and `make views-sdc-check` the
+constraint views with the project's constraints (15 minutes together there), and `make pin-orders` writes the pin tables
 in `doc/pins/` (see `doc/integration.rst`). The stage targets of each level
 (`tile-*`, `quadrant-*`), and the tools that run each step, are listed in
 `tools/README.rst`. Build products go to `build/`, which may be a link to a
