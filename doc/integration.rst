@@ -166,16 +166,16 @@ spread is the latest arrival less the earliest.
 ============================================ ========== ==========
 Figure                                       SS         FF
 ============================================ ========== ==========
-``mclk`` insertion to the top's registers    642.6 ps   417.3 ps
-``mclk`` insertion to the tiles' registers   658.1 ps   426.5 ps
-Spread of the top's registers                38.3 ps    32.9 ps
-Spread of the tiles' ``clk`` pins            6.8 ps     6.1 ps
+``mclk`` insertion to the top's registers    622.0 ps   405.4 ps
+``mclk`` insertion to the tiles' registers   637.0 ps   415.7 ps
+Spread of the top's registers                41.7 ps    30.9 ps
+Spread of the tiles' ``clk`` pins            9.2 ps     8.4 ps
 ============================================ ========== ==========
 
-The figures are the late arrivals of quadrant run g2 (release 1.1), from
+The figures are the late arrivals of quadrant run q2 (release 1.2), from
 ``flow/report_clock.tcl`` on the routed layout with the flow's extraction in
-the release run. The tiles' ``clk`` pins are reached at 428.4 to 435.2 ps at
-SS and 287.7 to 293.8 ps at FF.
+the release run. The tiles' ``clk`` pins are reached at 418.9 to 428.5 ps at
+SS and 284.5 to 292.4 ps at FF (sign-off's extraction, ``make views-compare``).
 
 
 Port budgets
