@@ -59,6 +59,11 @@ check-plan: tile-place-check
 	    --chains tests/cases/check_plan/chains.tsv --config flow/ecc_tile/config.mk \
 	    | tee $(WORK_ecc_tile)/check_plan_bad.txt; test $${PIPESTATUS[0]} -eq 1
 	grep -q "^FAIL utilization: 50.6% of the core less the keep-out" $(WORK_ecc_tile)/check_plan_bad.txt
+	python3 flow/check_plan.py --def tests/cases/check_plan/ports_far.def \
+	    --chains tests/cases/check_plan/chains.tsv --config flow/ecc_tile/config.mk \
+	    | tee $(WORK_ecc_tile)/check_plan_ports_bad.txt; test $${PIPESTATUS[0]} -eq 1
+	grep -q "^FAIL port buffers: 28 cells of 32 ports beyond 5 um of their pins" $(WORK_ecc_tile)/check_plan_ports_bad.txt
+	test "$$(grep -c '^FAIL' $(WORK_ecc_tile)/check_plan_ports_bad.txt)" = 1
 
 .PHONY: check-plan
 

@@ -53,7 +53,7 @@ def read_def(path, sizes):
     die = [int(v) / units for v in re.search(
         r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
     layout = {"die": die, "rows": [], "blockages": [], "pins": {}, "cells": {}, "nets": {},
-              "wires": [], "supply": [], "port_inputs": set()}
+              "wires": [], "supply": [], "port_inputs": set(), "pin_nets": {}}
 
     # Collect rows, blockages, pins, cells, nets and supply shapes
     for site, x, y, count, step in re.findall(
@@ -72,6 +72,9 @@ def read_def(path, sizes):
                                 (int(place.group(1)) / units, int(place.group(2)) / units) if place else None)
         if "DIRECTION INPUT" in entry:
             layout["port_inputs"].add(name)
+        net = re.search(r"\+ NET (\S+)", entry)
+        if net:
+            layout["pin_nets"][name] = clean(net.group(1))
 
     for entry in statements(text, "COMPONENTS"):
         fields = entry.split()
@@ -236,6 +239,44 @@ def check_pins(layout, keep, report):
         report.check("pin order", True, "bytes west to east, check symbols between symbols 18 and 19")
 
 
+def distance_to(box, point):
+    """Distance along x plus along y from a point to the nearest point of a box."""
+    x, y = point
+    return max(box[0] - x, 0, x - box[2]) + max(box[1] - y, 0, y - box[3])
+
+
+def check_port_buffers(layout, settings, report):
+    """Each port's first cell (every load of an input, the driver of an output) within reach of its pin."""
+    if "PORT_BUFFER_REACH" not in settings:
+        report.check("port buffers", False, "the flow's settings give no PORT_BUFFER_REACH")
+        return
+    reach = float(settings["PORT_BUFFER_REACH"])
+    far = []
+    ports = 0
+    for name, (layer, location) in sorted(layout["pins"].items()):
+        if name in ("VDD", "VSS", "clk") or location is None:
+            continue
+        members = [(inst, pin) for inst, pin in layout["nets"].get(layout["pin_nets"].get(name), []) if inst != "PIN"]
+        if name not in layout["port_inputs"]:
+            members = [(inst, pin) for inst, pin in members if pin in OUTPUT_PINS]
+        if not members:
+            continue
+        ports += 1
+        for inst, pin in members:
+            box = layout["cells"][inst][1]
+            if box is None:
+                far.append((float("inf"), name, inst))
+                continue
+            distance = distance_to(box, location)
+            if distance > reach:
+                far.append((distance, name, inst))
+    far.sort(reverse=True)
+    examples = "; ".join(f"{name} to {inst} {distance:.1f} um" for distance, name, inst in far[:3])
+    report.check("port buffers", not far and ports > 0,
+                 f"the first cells of {ports} ports within {reach:g} um of their pins" if not far and ports
+                 else f"{len(far)} cells of {ports} ports beyond {reach:g} um of their pins, such as {examples}")
+
+
 def driver_of(layout, net, drivers, inputs):
     """Trace a net back through buffers and inverters to a flip-flop output or a port."""
     for _ in range(64):
@@ -339,6 +380,7 @@ def main():
         core, keep = check_keep_out(layout, report)
         check_utilization(layout, core, keep, args.band, report)
         check_pins(layout, keep, report)
+        check_port_buffers(layout, settings, report)
         check_chains(layout, args.chains, report)
         check_layers(layout, settings, report)
     except (OSError, ValueError, KeyError, AttributeError, IndexError) as error:

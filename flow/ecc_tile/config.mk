@@ -31,12 +31,20 @@ export MAX_ROUTING_LAYER = M6
 # Placement
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL = flow/scan_en_buffer.tcl
+# After global placement scan_en gets its port buffer, and every port buffer moves to its pin
+# (flow/port_buffers.tcl), so that each port's net is short enough for the timing views' single pin
+# capacitance. The plan checks hold each port's first cell within PORT_BUFFER_REACH um of its pin.
+export POST_GLOBAL_PLACE_TCL = flow/ecc_tile/global_place.tcl
+export PORT_BUFFER_REACH = 5
 
 # Clock tree
 # The skew bound keeps the tree builder from skewing registers for timing, so that every port
 # register stays near the mean arrival that the port budgets count from.
-export PRE_CTS_TCL = flow/clock_wires.tcl
+# Before the tree the clock wires are priced as M5 and the clk pin gets a buffer beside it
+# (flow/clock_port_buffer.tcl), behind which the tree is built.
+export PRE_CTS_TCL = flow/ecc_tile/before_tree.tcl
+export CLOCK_PORT = clk
+export CLOCK_PORT_BUFFER = BUFx12f_ASAP7_75t_L
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
