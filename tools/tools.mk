@@ -14,6 +14,8 @@ SIGNOFF_JOBS ?= 8
 
 # Work folders and sources by level
 WORK_ecc_tile ?= build/tile_flow
+LAYOUT_INPUTS_ecc_tile = flow/port_buffers.tcl
+CTS_INPUTS_ecc_tile = flow/clock_port_buffer.tcl
 RTL_ecc_tile = $(shell python3 -c 'import json; print(" ".join(json.load(open("signoff/designs/ecc_tile.json"))["files"]))')
 
 # Time one stage's database at the slow and the fast corner
