@@ -140,6 +140,9 @@ export TILE_SETUP_GUARD = 26
 # freed for the hold repair alone, as after the tree.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/repair_after_grt.tcl
+# Inputs that both modes hold constant, freed for a last design repair after global routing, since the
+# timer gives a constant net no transition (flow/repair_after_grt.tcl)
+export DESIGN_REPAIR_FREE_INPUTS = scan_en
 
 # Detailed route
 # No metal fill, as in the tiles, since the keep-outs must stay bare.
