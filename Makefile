@@ -38,7 +38,7 @@ ci:
 	    "tile-place=$(MAKE) tile-place tile-place-def tile-place-report" \
 	    "tile-place-gate=$(MAKE) tile-place-gate tile-place-gate-bad" \
 	    "check-plan=$(MAKE) check-plan" \
-	    "script-checks=$(MAKE) quadrant-bumps-bad ir-combined-bad pin-orders-bad prerequisites-bad" \
+	    "script-checks=$(MAKE) quadrant-bumps-bad ir-combined-bad pin-orders-bad prerequisites-bad grt-hold-bad" \
 	    "tile-equiv=$(MAKE) tile-equiv tile-equiv-bad" \
 	    "tile-early=$(MAKE) tile-early" \
 	    "quadrant-early=$(MAKE) quadrant-early-synth"
@@ -86,6 +86,22 @@ quadrant-bumps-bad:
 	grep -q "VSS point M9 (66.880, 16.500) from the DEF is not committed" $(SCRIPT_CHECKS)/bumps_bad/compare.txt
 	grep -q "FAIL 1 of 40 feed points" $(SCRIPT_CHECKS)/bumps_bad/compare.txt
 	@echo "bumps: the bad case failed on the moved point"
+
+# The repair's hold allowance after global routing against a pair of small tables: one whose largest
+# difference needs more than the allowance given, and one with pins missing after global routing
+grt-hold-bad:
+	rm -rf $(SCRIPT_CHECKS)/grt_hold_bad && mkdir -p $(SCRIPT_CHECKS)/grt_hold_bad
+	@echo "grt_hold_compare: an allowance under the largest difference plus 5 ps must fail with exit 1"
+	python3 flow/grt_hold_compare.py tests/cases/grt_hold/grt.tsv tests/cases/grt_hold/routed.tsv --allowance 22 \
+	    > $(SCRIPT_CHECKS)/grt_hold_bad/small.txt; test $$? -eq 1
+	grep -q "^grt_hold_compare: FAIL the repair's allowance of 22 ps is under the 23 ps needed" $(SCRIPT_CHECKS)/grt_hold_bad/small.txt
+	python3 flow/grt_hold_compare.py tests/cases/grt_hold/grt.tsv tests/cases/grt_hold/routed.tsv --allowance 23
+	@echo "grt_hold_compare: a routed pin missing after global routing must fail"
+	! python3 flow/grt_hold_compare.py tests/cases/grt_hold/grt_short.tsv tests/cases/grt_hold/routed.tsv --allowance 30 \
+	    > $(SCRIPT_CHECKS)/grt_hold_bad/short.txt 2>&1
+	grep -q "^grt_hold_compare: FAIL 2 routed input pins not read after global routing" $(SCRIPT_CHECKS)/grt_hold_bad/short.txt
+
+.PHONY: grt-hold-bad
 
 # Add the tile's and the quadrant's drop at 1.2 times the workload's power
 IR_TILE_REPORT ?= build/signoff/ecc_tile.full/report.json

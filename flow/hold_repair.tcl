@@ -129,11 +129,11 @@ proc resolve_output_hold {} {
 }
 
 # Raise the hold uncertainty at the tiles' clock pins for the repair alone
-# The layout tool reads the host inputs into the tiles up to 7.5 ps better at global routing than
-# sign-off reads them after routing (release 1.0: host_cmd into tile 6), while it reads the PHY input
-# registers a few ps worse. The paths into the tiles therefore get TILE_HOLD_ALLOWANCE more hold
-# uncertainty in the repair than in the constraints, which are read again after it. The base is the
-# pin's loaded hold uncertainty, or the clock's where the pin has none.
+# The layout tool reads hold into the tiles better at global routing than sign-off reads it after
+# routing (make quadrant-grt-hold, which derives TILE_HOLD_ALLOWANCE in the quadrant's settings). The
+# paths into the tiles therefore get that allowance as more hold uncertainty in the repair than in the
+# constraints, which are read again after it. The base is the pin's loaded hold uncertainty, or the
+# clock's where the pin has none.
 proc raise_tile_hold_uncertainty {allowance} {
     set lines [loaded_constraints]
     set clock [mode_clock]

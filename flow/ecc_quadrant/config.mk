@@ -119,19 +119,23 @@ export HOLD_MODE_SDCS = $(PROJECT_DIR)/constraints/ecc_quadrant_shift.sdc
 # lower and pads only what the functional pass left. The repair after global routing only mends
 # misses (a margin just under 0), because at any margin of 0 or more the tool also pads every end that
 # meets it narrowly, for coupling that sign-off does not time: 1,000 to 1,500 cells a pass in trials.
-# Before routing the layout tool puts the tiles' clk pins too early against the reference register,
-# and read hold from host_cmd into tile 6 18 ps better than sign-off (release 1.0), so the functional
-# pass after global routing gives the tiles' clock pins TILE_HOLD_ALLOWANCE more hold uncertainty than
-# the constraints.
+# Before routing the layout tool reads hold into the tiles better than sign-off reads it after routing
+# (make quadrant-grt-hold: flow/grt_pin_hold.tcl after global routing against the routed view reading,
+# flow/grt_hold_compare.py). On quadrant trial t4 it read 10,534 of the tiles' 10,544 input pins and
+# edges better, by up to 24.8 ps (scan_in[6] of tile 6), and on t5 by up to 22.3 ps. The functional pass
+# after global routing therefore gives the tiles' clock pins TILE_HOLD_ALLOWANCE more hold uncertainty
+# than the constraints: the 5 ps that sign-off is to keep plus the largest difference of any single pin
+# and edge, 24.8 ps, rounded up. The constraints' own uncertainty at those pins cancels out of it, and
+# make quadrant-grt-hold fails where a layout's largest difference needs more.
 # Every repair that can pad a path into the tiles reads setup there with TILE_SETUP_GUARD more setup
 # uncertainty (flow/hold_repair.tcl): 0 ps for the tiles' views, which read no input's setup better than
-# flat timing (quadrant trial q1), 15 ps that flat setup is to keep, and 11 ps by which flat setup after
-# routing came out under what the repairs left (host_cmd_valid into tile 3 read +12.5 ps flat under a
-# 23 ps guard in q1).
+# flat timing (quadrant trials q1 and t4), 15 ps that flat setup is to keep, and 11 ps by which flat setup
+# after routing came out under what the repairs left (host_cmd_valid into tile 3 read +12.5 ps flat under
+# a 23 ps guard in q1).
 export TREE_HOLD_MARGIN = 15
 export FUNCTIONAL_HOLD_EXTRA = 3
 export HOLD_SLACK_MARGIN = -0.001
-export TILE_HOLD_ALLOWANCE = 21
+export TILE_HOLD_ALLOWANCE = 30
 export TILE_SETUP_GUARD = 26
 
 # Global route
