@@ -38,3 +38,21 @@ quadrant-final-picture: $(WORK_ecc_quadrant)/ecc_quadrant_final.def
 	QT_QPA_PLATFORM=offscreen TILE_LEF=$(TILE_VIEWS)/ecc_tile.lef DEF=$< PICTURE_WIRES=1 \
 	    PICTURE_AREA="690 0 790 131.22" PNG=runs/ecc_quadrant_route_middle.png \
 	    $(OPENROAD) -exit -no_init flow/quadrant_picture.tcl
+
+# Hold at the tiles' input pins after global routing against the routed reading of the views'
+# comparison (make views-compare first), and the repair's allowance held to what it shows
+GRT_HOLD_DIR = $(WORK_ecc_quadrant)/grt_hold
+GRT_HOLD_ALLOWANCE = $(shell sed -n 's/^export TILE_HOLD_ALLOWANCE = //p' flow/ecc_quadrant/config.mk)
+
+quadrant-grt-hold: $(QUADRANT_RESULTS)/5_1_grt.odb
+	@test -n "$(GRT_HOLD_ALLOWANCE)" || { echo "grt_hold: FAIL no TILE_HOLD_ALLOWANCE in flow/ecc_quadrant/config.mk"; exit 1; }
+	@test -f $(COMPARE_BUILD)/func_fast_view.tsv || { echo "grt_hold: FAIL missing $(COMPARE_BUILD)/func_fast_view.tsv"; exit 1; }
+	mkdir -p $(GRT_HOLD_DIR)
+	GRT_DB=$< GRT_SDC=constraints/ecc_quadrant_func.sdc GRT_TILE_VIEW=$(TILE_VIEWS)/ecc_tile_fast.lib \
+	    GRT_TABLE=$(GRT_HOLD_DIR)/grt_hold.tsv $(PNR) -threads 4 -exit flow/grt_pin_hold.tcl > $(GRT_HOLD_DIR)/grt_hold.log 2>&1 \
+	    || { tail -5 $(GRT_HOLD_DIR)/grt_hold.log; echo "grt_hold: FAIL flow/grt_pin_hold.tcl"; exit 1; }
+	grep "^grt_pin_hold:" $(GRT_HOLD_DIR)/grt_hold.log
+	set -o pipefail; python3 -B flow/grt_hold_compare.py $(GRT_HOLD_DIR)/grt_hold.tsv $(COMPARE_BUILD)/func_fast_view.tsv \
+	    --allowance $(GRT_HOLD_ALLOWANCE) | tee $(GRT_HOLD_DIR)/compare.txt
+
+.PHONY: quadrant-grt-hold
