@@ -196,7 +196,7 @@ signoff: prerequisites
 	    "views-model-compare=$(MAKE) views-model-compare" \
 	    "scan-shift=$(MAKE) scan-shift-tile scan-shift-quadrant scan-shift-bad" \
 	    "reset-x=$(MAKE) xprop xprop-bad" \
-	    "reports=$(MAKE) tile-reports quadrant-reports quadrant-census quadrant-latency quadrant-power-classes reports-bad" \
+	    "reports=$(MAKE) tile-reports quadrant-reports quadrant-census quadrant-latency quadrant-power-classes reports-bad quadrant-grt-hold" \
 	    "ir-combined=$(MAKE) ir-combined ir-combined-bad"
 
 .PHONY: signoff
