@@ -123,3 +123,17 @@ Rail  Tile      Quadrant     Sum        Sum x 1.2    Limit       Margin
 VDD   0.455%    1.759%       2.214%     2.657%       3%          0.343%
 VSS   0.377%    1.267%       1.644%     1.973%       3%          1.027%
 ===== ========= ============ ========== ============ =========== =======
+
+Release 1.2 was cut again from commit d05170a (tile s2, quadrant t6; ``runs/release_1_2.rst``), and
+its release run redrew the four maps. The tile, with its port buffers at the pins and a buffer at
+the ``clk`` pin, draws 13.91 mW; its worst VDD drop is 2.88 mV (0.412%) and its worst VSS drop
+2.67 mV (0.381%), both at leaf buffers of its clock tree. The quadrant draws 134.70 mW; its worst
+VDD drop is 10.5 mV (1.493%) at a leaf buffer of tile 5's bank tree and its worst VSS drop 8.98 mV
+(1.283%) at tile 1's centre node. The fall on VDD from the first cut's 1.759% was not traced.
+
+===== ========= ============ ========== ============ =========== =======
+Rail  Tile      Quadrant     Sum        Sum x 1.2    Limit       Margin
+===== ========= ============ ========== ============ =========== =======
+VDD   0.412%    1.493%       1.905%     2.286%       3%          0.714%
+VSS   0.381%    1.283%       1.664%     1.997%       3%          1.003%
+===== ========= ============ ========== ============ =========== =======

@@ -70,3 +70,12 @@ tile_r3,2026-12-22,9209230,ecc_tile,route,0,0,9.7,,,8974.9,42214,52.5,,r2 with h
 quadrant_q1,2026-12-22,9f5dcc1,ecc_quadrant,route,0,0,2.1,,,,,,,working tree: tile r2 with derated views; 15 ps hold uncertainty at the tiles' pins; guard 23 ps; 7157 hold buffers; sign-off hold FF +3.7/+2.1 ps; flat setup +12.5 ps; not kept
 quadrant_q2,2026-12-22,9209230,ecc_quadrant,route,0,0,6.0,,,,,,,tile r3 with derated views on sign-off's extraction; 14 ps hold and 27 ps setup uncertainty at the tiles' pins; guard 26 ps; 6754 hold buffers; sign-off hold FF +7.5/+6.0 ps, setup SS +30.8 ps; flat setup +29.9 ps, flat hold +8.1 ps; release 1.2's quadrant
 release_1_2,2026-12-22,d097cf7,ecc_quadrant,signoff,0,0,6.0,,0,4323.6,34809,,0.9,release run: make signoff on a fresh clone; SIGNOFF PASS at both levels; record compared; views' comparisons listed misses; DEFs equal tile r3 and quadrant q2
+tile_s1,2026-12-22,fccfedd,ecc_tile,route,0,0,7.1,,,,,,,working tree: r3 with every port buffer moved to its pin after global placement; sign-off slack setup +32.2 ps hold FF +7.05 ps; views on q2 up to +1.0 ps better (host inputs at FF); folder not kept
+quadrant_t1,2026-12-22,fccfedd,ecc_quadrant,route,0,0,9.3,,,,,,,working tree: tile s1 and the clock trunk without its rule of double width and spacing; sign-off setup SS +16.3 ps hold FF +9.26/+9.72 ps; setup repair after global routing short; not kept
+tile_s2,2026-12-22,d05170a,ecc_tile,route,0,0,9.3,,,8958.3,41930,52.4,1.8,s1 with a BUFx12f at the clk pin ahead of the tree; sign-off setup +39.6 ps hold FF +9.27 ps; full sign-off PASS with --record; views pass their comparison; release 1.2's tile
+quadrant_t2,2026-12-22,d05170a,ecc_quadrant,route,0,0,7.1,,,4365.8,35572,,0.9,working tree: tile s2 and the trunk without its rule; sign-off setup +16.7 ps hold FF +8.4/+7.1 ps; electrical fails (scan_en BUFx2 351 ps); flat setup +13.9 ps; views comparison passes; not kept
+quadrant_t3,2026-12-22,d05170a,ecc_quadrant,route,0,0,5.3,,,4274.3,34206,,0.9,working tree: tile s2 with the trunk's rule kept; sign-off setup +27.5 ps hold FF +6.8/+5.3 ps; electrical fails as t2; flat setup +25.0 ps; not kept
+quadrant_t4,2026-12-22,d05170a,ecc_quadrant,route,0,0,6.5,,,4303.4,34520,,1.2,working tree: t3 with a last slew repair with scan_en free; sign-off setup +26.5 ps hold FF +7.7/+6.5 ps; electrical passes; flat setup +25.0 ps hold +9.3 ps; global route read tile inputs up to 24.8 ps better; hand-off views -2.5 to +0.7 ps
+quadrant_t5,2026-12-22,d05170a,ecc_quadrant,route,0,0,7.2,,,4268.9,33942,,1.3,working tree: t4 with 9 ps hold at the tiles' pins and allowance 22 ps; sign-off setup +33.8 ps hold FF +7.9/+7.2 ps; flat setup +32.7 ps hold +9.3/+8.9 ps; 6236 hold cells; allowance check fails (28 ps needed)
+quadrant_t6,2026-12-22,d05170a,ecc_quadrant,route,0,0,5.4,,,4356.6,34948,,1.3,t5 with allowance 30 ps; sign-off setup +28.1 ps hold FF +6.8/+5.4 ps; flat setup +26.8 ps hold +8.4/+7.4 ps; 7242 hold cells; 134.70 mW; allowance check passes (28 ps needed); release 1.2's quadrant
+release_1_2,2026-12-22,d05170a,ecc_quadrant,signoff,0,0,5.4,,0,4356.6,34948,,1.3,release run: make signoff on a fresh clone in 61 min; SIGNOFF PASS at both levels; record compared; views-compare passes; views-model-compare the listed miss; DEFs equal tile s2 and quadrant t6; make views and its four checks pass in the same clone
