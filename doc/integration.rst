@@ -209,8 +209,8 @@ inside a tile. Both modes keep the functional budgets on the host and PHY
 ports.
 
 Sign-off assumed 27 ps of setup and 8 ps of hold uncertainty for both clocks,
-14 ps of hold uncertainty at the tiles' ``clk`` pins (for what the tiles' views
-still leave out, as the specification's Clocking section derives),
+9 ps of hold uncertainty at the tiles' ``clk`` pins (for what the tiles' views
+may still leave out, as the specification's Clocking section derives),
 5% early and late derates on cells and nets, and the drivers and loads below.
 Check that your drivers are no weaker and your loads no larger.
 
@@ -406,20 +406,20 @@ The views and analyses leave out the following.
 * The timing models were compared with flat timing of the quadrant at every
   port and edge, in the context of ``constraints/ecc_quadrant_context.sdc``
   (this section's drivers and loads, 5% derates, every port at the clock's
-  edge): they read between 2.9 ps worse and 1.4 ps better (hold at SS on
-  ``scan_in``), and hold at FF at most 0.7 ps better (release 1.2's layouts,
-  ``make views-model-compare``). Add 1 ps of hold uncertainty at FF, 2 ps at
-  SS and 1 ps of setup uncertainty to your constraints for the models, or time
-  the quadrant flat.
+  edge): they read between 3.6 ps worse and 1.2 ps better (hold at FF on
+  ``scan_en``), and up to 0.5 ps better on the setup of the PHY read data at
+  SS (release 1.2, quadrant trial t6, ``make views-model-compare``). Add 1.5 ps
+  of hold uncertainty at FF, 1 ps at SS and 1 ps of setup uncertainty to your
+  constraints for the models, or time the quadrant flat.
 * The tiles' views, which the quadrant's own timing reads, count the tile's
-  derates in their check tables and read hold at most 1.8 ps better than flat
-  timing on the host and PHY inputs and up to 5.3 ps at FF on the
-  configuration inputs (release 1.2's layouts, ``make views-compare``). The
-  constraints give the tiles' ``clk`` pins 6 ps more hold uncertainty for it,
-  and flat timing across the hierarchy is run as a separate check.
-* Hold at FF is the quadrant's thinnest margin on its own reading: +6.0 ps in
-  shift mode and +7.5 ps in func mode from ``host_cmd_valid`` into tile 5
-  (release 1.2), with the 14 ps at the tiles' pins. A host controller whose
-  ``host_*`` outputs change sooner after the clock than the budgets' minimum
-  of 0 ps takes that margin first.
+  derates in their check tables. With the tile's port buffers at its pins they
+  read every pin and edge within 1.0 ps worse and 0.2 ps better than flat
+  timing (release 1.2, ``make views-compare``). The constraints give the
+  tiles' ``clk`` pins 1 ps more hold uncertainty for what is left, and flat
+  timing across the hierarchy is run as a separate check.
+* Hold at FF is the quadrant's thinnest margin on its own reading: +5.4 ps in
+  shift mode and +6.8 ps in func mode from ``host_cmd_valid`` into tile 0
+  (release 1.2, quadrant trial t6), with the 9 ps at the tiles' pins. A host
+  controller whose ``host_*`` outputs change sooner after the clock than the
+  budgets' minimum of 0 ps takes that margin first.
 * The two flip-flops of the reset synchronizer are on no chain.

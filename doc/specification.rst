@@ -723,14 +723,21 @@ budget is changed for it, and no exception is added.
   hold repair mends misses only. At a margin of 0 or more
   the layout tool also pads every end that meets it narrowly, for coupling that
   sign-off does not time, which cost 1,000 to 1,500 cells a pass in trials.
-* The layout tool estimates the clock trunk too fast before routing. On the
-  routed quadrant, its placement estimate put the tiles' ``clk`` pins 41 ps
-  early at FF and the reference register 24 ps early, and so read hold from
-  ``host_cmd`` into tile 6 at +22.6 ps where the extracted wires give +4.4 ps.
-  The functional pass after global routing therefore gives the tiles' ``clk``
-  pins 21 ps more hold uncertainty than the constraints (``TILE_HOLD_ALLOWANCE``).
-  The ``shift`` pass gets none, so that it does not pad the host inputs, whose
-  setup it cannot see.
+* The layout tool reads hold into the tiles better before routing than
+  sign-off reads it after. Release 1.0's routed quadrant put the tiles' ``clk``
+  pins 41 ps early at FF on the placement estimate and the reference register
+  24 ps early; on release 1.2's quadrant trial t4, global routing read 10,534
+  of the tiles' 10,544 input pins and edges better than the routed layout, by up
+  to 24.8 ps. The functional pass after global routing therefore gives the
+  tiles' ``clk`` pins ``TILE_HOLD_ALLOWANCE`` more hold uncertainty than the
+  constraints, derived in section Timing models of both levels. The ``shift``
+  pass gets none, so that it does not pad the host inputs, whose setup it cannot
+  see.
+* Both modes hold ``scan_en`` constant, so the timer gives its tree no
+  transition. After the hold repairs at global routing, a last design repair
+  runs with the case analysis taken off ``scan_en``
+  (``DESIGN_REPAIR_FREE_INPUTS``), since the setup repair had shrunk a buffer of
+  that tree below the slew limit (release 1.2, trials t2 and t3).
 * Setup into the tiles is guarded in every repair that can pad a path into
   them, by 26 ps more setup uncertainty at the tiles' ``clk`` pins
   (``TILE_SETUP_GUARD``, derived in section Timing models of both levels).
@@ -825,36 +832,50 @@ on a view with one hold arc's derate taken out, on a pin that is not its
 class's worst, and on a view whose arcs on that pin hold no edge as fast as
 the layout delivers.
 
+The tile's port nets are kept short, so that a single pin capacitance
+describes them. After global placement each port buffer moves to its pin and
+the legaliser gives it the nearest free site, and ahead of the tree the ``clk``
+pin gets a BUFx12f beside it, behind which the tree is built
+(``flow/port_buffers.tcl``, ``flow/clock_port_buffer.tcl``). The plan check
+holds every port's first cell within 5 um of its pin. Release 1.2's first tile
+had its input buffers up to 68 um from their pins and the root of its tree
+56 to 64 um from ``clk``, and its views read hold up to 7.2 ps better and setup
+up to 11.7 ps worse than flat timing, from those nets' lumped load.
+
 The allowances follow from the comparison, each from the largest difference
 of any single pin and edge, in either mode:
 
 * The tiles' ``clk`` pins take the clock's 8 ps of hold uncertainty plus the
   largest hold optimism at FF of the tiles' views on any input, rounded up to
-  the picosecond and never less than 0: 5.6 ps in quadrant trial q1 and 5.3 ps
-  on release 1.2's layouts (``csr_rsp_data``), so 14 ps in all. A pin's own
-  uncertainty replaces the clock's for setup as well, so the pins also take the
-  clock's 27 ps of setup uncertainty. Without it, sign-off had read setup into
-  the tiles 27 ps better than flat timing since release 1.0.
+  the picosecond, and at least the comparison's limit of 0.5 ps: 0.1 ps on
+  quadrant trial t4, so 9 ps in all (14 ps on release 1.2's first layouts, for
+  5.3 ps on ``csr_rsp_data``). A pin's own uncertainty replaces the clock's for
+  setup as well, so the pins also take the clock's 27 ps of setup uncertainty.
+  Without it, sign-off had read setup into the tiles 27 ps better than flat
+  timing since release 1.0.
 * The repairs' setup guard at the tiles' ``clk`` pins (``TILE_SETUP_GUARD``,
   26 ps) is the largest setup optimism at SS of the tiles' views on any input
-  (none, in q1 and q2), plus the 15 ps that flat setup must keep, plus 11 ps by
-  which flat setup after routing came out under the guard in q1
-  (``host_cmd_valid`` into tile 3: +12.5 ps under 23 ps). It stays when the
-  comparison passes.
+  (none, in q1, q2 and t4), plus the 15 ps that flat setup must keep, plus 11 ps
+  by which flat setup after routing came out under the guard in q1
+  (``host_cmd_valid`` into tile 3: +12.5 ps under 23 ps). The views' share of
+  it is 0 ps; the rest stays for the flat setup target.
 * The repair's hold allowance after global routing (``TILE_HOLD_ALLOWANCE``,
-  21 ps) covers the layout tool's estimate of the clock trunk before routing.
-  That estimate is not corrected in this release, and the figure is release
-  1.0's.
+  30 ps) is the 5 ps that sign-off's hold is to keep plus the largest
+  difference of any single tile input pin and edge between the layout tool's
+  reading after global routing and the routed view reading: 24.8 ps on t4
+  (``scan_in[6]`` of tile 6), 22.3 ps on t5 and 22.7 ps on t6. The constraints'
+  own uncertainty at the pins cancels out of it. ``make quadrant-grt-hold``
+  measures it on every layout and fails where the allowance is short. A trunk
+  without its rule of double width and spacing, which the router does not
+  build, did not bring the estimate nearer (16.7 against 16.9 ps on the pins
+  read within 60 ps) and lost flat setup (t2); the estimate's cause is not
+  found.
 
-On release 1.2's layouts the tiles' views read hold at most 1.0 ps better than
-flat timing on the host inputs and 1.8 ps on the PHY read data, but up to
-5.3 ps at FF and 7.2 ps at SS on the configuration inputs, and setup of
-``csr_rsp_valid`` up to 11.7 ps worse. What is left is the pin load: a view
-lumps each input's net inside the tile into the pin's capacitance, and the
-top's driver sees the lump where flat timing sees the wire's resistance. The
-limits of the comparison are therefore not met, and the allowance above covers
-the largest hold optimism. The quadrant's hand-off views read within -2.9 to
-+1.4 ps of flat timing at every port.
+On release 1.2's layouts (tile s2, quadrant t6) the tiles' views read every
+pin and edge within 1.0 ps worse and 0.2 ps better than flat timing in the
+trials, and the comparison passes. The quadrant's hand-off views read between
+3.6 ps worse and 1.2 ps better than flat timing at its ports (t6), and miss
+the limit on 268 of 76,854 items; that cause is not traced.
 
 ``host_cmd`` bits 38 and 39 (the opcode) reach the command registers straight
 from their input buffers and the channel's closed flag and command space
