@@ -45,6 +45,37 @@ ci:
 
 .PHONY: bench-tile bench-quadrant ci
 
+# Release 1.3's ECO: release 1.2's RTL, reference model and testbench stay as they are, and the
+# patches in eco/ are applied to a copy of them in the build folder. The copy is made again only
+# when the content of the patches or of the copied files changes.
+ECO_WORK ?= build/eco1
+ECO_SRC = $(ECO_WORK)/src
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+
+$(ECO_SRC)/inputs.sha256: FORCE
+	mkdir -p $(@D)
+	sha256sum $(ECO_PATCHES) $$(find rtl model tb -type f | sort) > $@.new
+	cmp -s $@.new $@ || mv $@.new $@
+	rm -f $@.new
+
+$(ECO_SRC)/applied: $(ECO_SRC)/inputs.sha256
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/model $(ECO_SRC)/tb
+	cp -r rtl model tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	    patch -d $(ECO_SRC) -p1 --quiet --no-backup-if-mismatch --forward < $$patch \
+	        || { echo "eco: FAIL $$patch does not apply to release 1.2's sources"; exit 1; }; \
+	done
+	touch $@
+
+eco-sources: $(ECO_SRC)/applied
+
+bench-eco:
+	$(MAKE) eco-sources
+	signoff run signoff/ecc_quadrant_eco1.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
+	    --out build/signoff/ecc_quadrant_eco1.bench
+
+.PHONY: eco-sources bench-eco
+
 # Floorplan and scan targets, and bad cases that must fail
 # The routed tile is held to 51% to 53% utilization. Its placement comes before the clock tree and
 # repair, which added 6.4% to the placed area in tile run 16 (8,488 to 9,034.5 um2 with the taps),
