@@ -26,11 +26,12 @@ bench-quadrant:
 	    --out build/signoff/ecc_quadrant.bench
 
 # Continuous integration
-# Three chains side by side: the quadrant's bench, the tile's bench and the reset check, and the
-# steps that build the tile's placement and the quadrant's netlist one after another.
+# Three chains side by side: the quadrant's bench and the ECO's, the tile's bench and the reset check, and
+# the steps that build the tile's placement and the quadrant's netlist one after another.
 ci:
 	tests/run_steps.sh \
 	    "bench-quadrant=$(MAKE) bench-quadrant" \
+	    "bench-eco=$(MAKE) bench-eco-ci" \
 	    "|" \
 	    "bench-tile=$(MAKE) bench-tile" \
 	    "reset-x=$(MAKE) xprop-tile-rtl xprop-quadrant-rtl xprop-bad" \
@@ -74,7 +75,55 @@ bench-eco:
 	signoff run signoff/ecc_quadrant_eco1.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
 	    --out build/signoff/ecc_quadrant_eco1.bench
 
-.PHONY: eco-sources bench-eco
+# The ECO's function checks that need only its sources
+bench-eco-ci: eco-sources
+	signoff run signoff/ecc_quadrant_eco1.toml --only lock,design,bench -j $(SIGNOFF_CORES) \
+	    --out build/signoff/ecc_quadrant_eco1.ci
+
+.PHONY: eco-sources bench-eco bench-eco-ci
+
+include tools/eco.mk
+include tools/eco_mutants.mk
+
+# The ECO's own checks, by the release's targets on the ECO's layout, sign-off and sources
+ECO_SIGNOFF = build/signoff/ecc_quadrant_eco1.full
+ECO_LAYOUT = RESULTS_ecc_quadrant=$(ECO_RESULTS) SIGNOFF_PARASITICS_ecc_quadrant=$(ECO_SIGNOFF)/parasitics
+ECO_FLAT = FLAT_TOP_RESULTS=$(ECO_RESULTS) FLAT_TOP_SPEF_slow=$(ECO_SIGNOFF)/parasitics/SS.spef \
+    FLAT_TOP_SPEF_fast=$(ECO_SIGNOFF)/parasitics/FF.spef
+
+eco-flat-timing:
+	$(MAKE) flat-timing $(ECO_FLAT) FLAT_BUILD=$(ECO_WORK)/flat_timing
+
+eco-scan-shift:
+	$(MAKE) scan-shift-quadrant SCAN_SIM=$(ECO_WORK)/scan_sim SCAN_QUADRANT_NETLIST=$(ECO_RESULTS)/6_final.v \
+	    SCAN_QUADRANT_CHAINS=$(ECO_RESULTS)/scan_chains.tsv
+
+eco-xprop: eco-sources
+	$(MAKE) xprop-quadrant-rtl xprop-quadrant-gate xprop-quadrant-route XPROP_BUILD=$(ECO_WORK)/xprop \
+	    XPROP_RTL_QUADRANT="$(RTL_eco1)" XPROP_QUADRANT_SYNTH=$(ECO_WORK)/synth/ecc_quadrant.v \
+	    XPROP_QUADRANT_ROUTE=$(ECO_RESULTS)/6_final.v
+
+# Hand-off views written again from the ECO's database, their checks and the comparison with flat timing
+eco-views:
+	$(MAKE) views views-check views-check-bad views-sdc-check views-sdc-check-bad VIEWS_REMAKE_LAYOUT=0 \
+	    VIEWS_OUT=$(ECO_WORK)/views $(ECO_LAYOUT)
+
+eco-views-model-compare:
+	$(MAKE) views-model-compare VIEWS_REMAKE_LAYOUT=0 VIEWS_OUT=$(ECO_WORK)/views $(ECO_LAYOUT) $(ECO_FLAT) \
+	    MODEL_VIEWS=$(ECO_WORK)/views/ecc_quadrant MODEL_BUILD=$(ECO_WORK)/views_model_compare
+
+# Pin tables of the ECO's layout against release 1.2's committed ones, and the IR maps of its sign-off
+eco-pin-orders:
+	$(MAKE) pin-orders PIN_ORDER_DEFS="$(ECO_RESULTS)/6_final.def $(WORK_ecc_tile)/ecc_tile_final.def" \
+	    PIN_ORDER_DIR=$(ECO_WORK)/pins
+	diff -r doc/pins $(ECO_WORK)/pins && echo "eco: the pin tables equal release 1.2's"
+
+eco-reports:
+	$(MAKE) quadrant-reports REPORTS=$(ECO_WORK)/reports REPORT_QUADRANT_RESULTS=$(ECO_RESULTS) \
+	    REPORT_QUADRANT_IR=$(ECO_SIGNOFF)/ir
+	$(MAKE) ir-combined IR_QUADRANT_REPORT=$(ECO_SIGNOFF)/report.json
+
+.PHONY: eco-flat-timing eco-scan-shift eco-xprop eco-views eco-views-model-compare eco-pin-orders eco-reports
 
 # Floorplan and scan targets, and bad cases that must fail
 # The routed tile is held to 51% to 53% utilization. Its placement comes before the clock tree and
@@ -228,6 +277,14 @@ signoff: prerequisites
 	    "scan-shift=$(MAKE) scan-shift-tile scan-shift-quadrant scan-shift-bad" \
 	    "reset-x=$(MAKE) xprop xprop-bad" \
 	    "reports=$(MAKE) tile-reports quadrant-reports quadrant-census quadrant-latency quadrant-power-classes reports-bad quadrant-grt-hold" \
-	    "ir-combined=$(MAKE) ir-combined ir-combined-bad"
+	    "ir-combined=$(MAKE) ir-combined ir-combined-bad" \
+	    "eco-layout=$(MAKE) eco-start-check eco-start-check-bad eco" \
+	    "eco-signoff=$(MAKE) eco-signoff" \
+	    "eco-flat-timing=$(MAKE) eco-flat-timing" \
+	    "eco-scan-shift=$(MAKE) eco-scan-shift" \
+	    "eco-reset-x=$(MAKE) eco-xprop" \
+	    "eco-mutants=$(MAKE) eco-mutants eco-mutants-bad" \
+	    "eco-views=$(MAKE) eco-views eco-pin-orders eco-reports" \
+	    "eco-views-model-compare=$(MAKE) eco-views-model-compare"
 
 .PHONY: signoff

@@ -15,8 +15,8 @@ start = "build/quad_flow"
 
 [files]
 synth = "$work/synth/ecc_quadrant.v"
-def = "$work/ecc_quadrant_eco1.def"
-gds = "$work/ecc_quadrant_eco1.gds"
+def = "$work/flow/results/asap7/ecc_quadrant/base/6_final.def"
+gds = "$work/flow/results/asap7/ecc_quadrant/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -115,3 +115,15 @@ max = 135.82
 [frozen]
 start = "$start/ecc_quadrant_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["tile[*].u_csr.first_fail_overflow$_SDFFE_PP0P_", "_21582_", "_21583_", "_21703_", "_21704_", "_21832_", "_21833_", "_21958_", "_21959_", "_22079_", "_22080_", "_22081_", "_22185_", "_22186_", "_22316_", "_22317_", "_22440_", "_22441_"]
+reason = "The eight first_fail_overflow flip-flops are the new sinks of the clock tree, one on a leaf of each tile's bank. The 17 removed gates are the old read-select gates of csr_rsp_data[2], which the new cones replace and which nothing reads any more. No start cell is moved or resized."
+
+# Release 1.3: the ECO adds at most twice the patch's own cells (127 in the cones of the changed registers,
+# make eco) and moves no start cell
+[[goal]]
+figure = "cells_added"
+max = 254
+
+[[goal]]
+figure = "cells_moved"
+max = 0
