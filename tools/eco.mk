@@ -117,3 +117,22 @@ eco-signoff: $(ECO_RESULTS)/6_final.gds eco-sources
 	signoff run signoff/ecc_quadrant_eco1.toml --out build/signoff/ecc_quadrant_eco1.full -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 .PHONY: eco-start-sums eco-start-check eco-start-check-bad eco-synth eco eco-slack eco-signoff
+
+# Read the new flip-flops' hops and data inputs on the ECO's sign-off extraction, each mode and corner in a
+# session of its own, and tabulate them with both clocks' latency
+ECO_TIMING = $(ECO_WORK)/timing
+ECO_TIMING_RUNS = shift_fast shift_slow func_fast func_slow
+
+eco-timing:
+	mkdir -p $(ECO_TIMING)
+	for run in $(ECO_TIMING_RUNS); do \
+	    mode=$${run%_*}; corner=$${run#*_}; process=$$( [ $$corner = slow ] && echo SS || echo FF ); \
+	    ECO_CORNER=$$corner ECO_MACRO_LIBS="$(MACRO_LIBS_ecc_quadrant)" ECO_DB=$(ECO_RESULTS)/6_final.odb \
+	        ECO_SDC=constraints/ecc_quadrant_$$mode.sdc ECO_SPEF=$(ECO_SIGNOFF)/parasitics/$$process.spef \
+	        ECO_CHAINS=$(ECO_RESULTS)/scan_chains.tsv $(PNR) -threads 4 -exit flow/eco_timing.tcl \
+	        > $(ECO_TIMING)/$$run.log 2>&1 || { tail -5 $(ECO_TIMING)/$$run.log; echo "eco: FAIL timing $$run"; exit 1; }; \
+	done
+	python3 flow/eco_timing_summary.py $(addprefix $(ECO_TIMING)/,$(addsuffix .log,$(ECO_TIMING_RUNS))) \
+	    | tee $(ECO_TIMING)/summary.tsv; test $${PIPESTATUS[0]} -eq 0
+
+.PHONY: eco-timing
