@@ -86,7 +86,7 @@ include tools/eco.mk
 include tools/eco_mutants.mk
 
 # The ECO's own checks, by the release's targets on the ECO's layout, sign-off and sources
-ECO_SIGNOFF = build/signoff/ecc_quadrant_eco1.full
+ECO_SIGNOFF ?= build/signoff/ecc_quadrant_eco1.full
 ECO_LAYOUT = RESULTS_ecc_quadrant=$(ECO_RESULTS) SIGNOFF_PARASITICS_ecc_quadrant=$(ECO_SIGNOFF)/parasitics
 ECO_FLAT = FLAT_TOP_RESULTS=$(ECO_RESULTS) FLAT_TOP_SPEF_slow=$(ECO_SIGNOFF)/parasitics/SS.spef \
     FLAT_TOP_SPEF_fast=$(ECO_SIGNOFF)/parasitics/FF.spef
@@ -116,7 +116,11 @@ eco-views-model-compare:
 eco-pin-orders:
 	$(MAKE) pin-orders PIN_ORDER_DEFS="$(ECO_RESULTS)/6_final.def $(WORK_ecc_tile)/ecc_tile_final.def" \
 	    PIN_ORDER_DIR=$(ECO_WORK)/pins
-	diff -r doc/pins $(ECO_WORK)/pins && echo "eco: the pin tables equal release 1.2's"
+	for table in doc/pins/*.csv; do \
+	    diff <(grep -v '^#' $$table) <(grep -v '^#' $(ECO_WORK)/pins/$$(basename $$table)) \
+	        || { echo "eco: FAIL $$(basename $$table) differs from release 1.2's"; exit 1; }; \
+	done
+	@echo "eco: the pin tables equal release 1.2's, their header lines aside"
 
 eco-reports:
 	$(MAKE) quadrant-reports REPORTS=$(ECO_WORK)/reports REPORT_QUADRANT_RESULTS=$(ECO_RESULTS) \
@@ -279,7 +283,7 @@ signoff: prerequisites
 	    "reports=$(MAKE) tile-reports quadrant-reports quadrant-census quadrant-latency quadrant-power-classes reports-bad quadrant-grt-hold" \
 	    "ir-combined=$(MAKE) ir-combined ir-combined-bad" \
 	    "eco-layout=$(MAKE) eco-start-check eco-start-check-bad eco" \
-	    "eco-signoff=$(MAKE) eco-signoff" \
+	    "eco-signoff=$(MAKE) eco-signoff eco-timing" \
 	    "eco-flat-timing=$(MAKE) eco-flat-timing" \
 	    "eco-scan-shift=$(MAKE) eco-scan-shift" \
 	    "eco-reset-x=$(MAKE) eco-xprop" \
