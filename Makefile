@@ -91,6 +91,11 @@ ECO_LAYOUT = RESULTS_ecc_quadrant=$(ECO_RESULTS) SIGNOFF_PARASITICS_ecc_quadrant
 ECO_FLAT = FLAT_TOP_RESULTS=$(ECO_RESULTS) FLAT_TOP_SPEF_slow=$(ECO_SIGNOFF)/parasitics/SS.spef \
     FLAT_TOP_SPEF_fast=$(ECO_SIGNOFF)/parasitics/FF.spef
 
+# List the nets whose wiring the ECO changed, with the reason for each
+eco-nets: $(ECO_RESULTS)/6_final.gds
+	python3 flow/eco_nets.py $(WORK_ecc_quadrant)/ecc_quadrant_final.def $(ECO_RESULTS)/6_final.def \
+	    --touched $(ECO_WORK)/layout/nets.txt --out $(ECO_WORK)/layout/rerouted.tsv
+
 eco-flat-timing:
 	$(MAKE) flat-timing $(ECO_FLAT) FLAT_BUILD=$(ECO_WORK)/flat_timing
 
@@ -127,7 +132,7 @@ eco-reports:
 	    REPORT_QUADRANT_IR=$(ECO_SIGNOFF)/ir
 	$(MAKE) ir-combined IR_QUADRANT_REPORT=$(ECO_SIGNOFF)/report.json
 
-.PHONY: eco-flat-timing eco-scan-shift eco-xprop eco-views eco-views-model-compare eco-pin-orders eco-reports
+.PHONY: eco-nets eco-flat-timing eco-scan-shift eco-xprop eco-views eco-views-model-compare eco-pin-orders eco-reports
 
 # Floorplan and scan targets, and bad cases that must fail
 # The routed tile is held to 51% to 53% utilization. Its placement comes before the clock tree and
@@ -282,7 +287,7 @@ signoff: prerequisites
 	    "reset-x=$(MAKE) xprop xprop-bad" \
 	    "reports=$(MAKE) tile-reports quadrant-reports quadrant-census quadrant-latency quadrant-power-classes reports-bad quadrant-grt-hold" \
 	    "ir-combined=$(MAKE) ir-combined ir-combined-bad" \
-	    "eco-layout=$(MAKE) eco-start-check eco-start-check-bad eco" \
+	    "eco-layout=$(MAKE) eco-start-check eco-start-check-bad eco eco-nets" \
 	    "eco-signoff=$(MAKE) eco-signoff eco-timing" \
 	    "eco-flat-timing=$(MAKE) eco-flat-timing" \
 	    "eco-scan-shift=$(MAKE) eco-scan-shift" \
