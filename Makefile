@@ -96,6 +96,12 @@ eco-nets: $(ECO_RESULTS)/6_final.gds
 	python3 flow/eco_nets.py $(WORK_ecc_quadrant)/ecc_quadrant_final.def $(ECO_RESULTS)/6_final.def \
 	    --touched $(ECO_WORK)/layout/nets.txt --out $(ECO_WORK)/layout/rerouted.tsv
 
+# Draw tile 0's configuration fence before and after the ECO, new and removed cells marked
+eco-pictures: $(ECO_RESULTS)/6_final.gds
+	$(IR_PYTHON) flow/eco_picture.py $(WORK_ecc_quadrant)/ecc_quadrant_final.def $(ECO_RESULTS)/6_final.def \
+	    --lef $(addprefix $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_,R_1x_220121a.lef L_1x_220121a.lef SL_1x_220121a.lef) \
+	    --area 72 1.08 118 5.4 --out runs/eco1_csr0.png
+
 eco-flat-timing:
 	$(MAKE) flat-timing $(ECO_FLAT) FLAT_BUILD=$(ECO_WORK)/flat_timing
 
@@ -132,7 +138,7 @@ eco-reports:
 	    REPORT_QUADRANT_IR=$(ECO_SIGNOFF)/ir
 	$(MAKE) ir-combined IR_QUADRANT_REPORT=$(ECO_SIGNOFF)/report.json
 
-.PHONY: eco-nets eco-flat-timing eco-scan-shift eco-xprop eco-views eco-views-model-compare eco-pin-orders eco-reports
+.PHONY: eco-nets eco-pictures eco-flat-timing eco-scan-shift eco-xprop eco-views eco-views-model-compare eco-pin-orders eco-reports
 
 # Floorplan and scan targets, and bad cases that must fail
 # The routed tile is held to 51% to 53% utilization. Its placement comes before the clock tree and
