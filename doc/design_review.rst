@@ -506,3 +506,75 @@ cases through it by reading and small calculations, and gave rows 43 to 50.
      - The 14 ps was over the clock's 8 ps. The -30 ps is derived from the long branches' hold at
        FF (25 ps or more unpadded) and trial r1. The message stands only in ``tools/README.rst``.
      - Tile trials r1 to r3
+
+Review of the change for release 1.3 (a functional ECO on the released quadrant)
+--------------------------------------------------------------------------------
+
+The plan's review of release 1.3 gave eight rows, numbered 21 to 28 there and 51 to 58 here. The
+run that covers each is the ECO's part of release 1.3's ``make signoff`` (``runs/release_1_3.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - #
+     - Finding and failing case
+     - Severity
+     - Resolution
+     - Run that covers it
+   * - 51
+     - Nothing held the ECO's start to release 1.2. An edit to a frozen flow script would rebuild a
+       different release 1.2, and the frozen check would compare the ECO only with that.
+     - Serious
+     - The RTL, constraints, the frozen design's sign-off configurations and design descriptions are
+       locked. Before any edit, ``flow/check_start.py`` compares both levels' rebuilt routed DEFs, the
+       tile's abstract and Liberty views, the quadrant's synthesized netlist and its chain table with
+       ``eco/release_1_2.sha256`` and stops on any difference.
+     - ``make eco-start-check``, and ``eco-start-check-bad`` failing on a changed DEF; ``signoff
+       lock`` in CI
+   * - 52
+     - The plan put the documents' changes into the patch, which is never committed, so the
+       committed register table would allow only 32'h1 where the patched RTL answers 32'h5.
+     - Serious
+     - The specification, interface document, integration notes and README are edited in place and
+       say that bit 2 exists from release 1.3. Only RTL, reference model and testbench are patched.
+     - Reading of the interface document's Registers section against ``+test=overflow``
+   * - 53
+     - The scan shift check took its chains from the table written at global placement, where a new
+       flip-flop is on no chain; the new flip-flop is ungated and clocked early, so its hops may miss
+       hold in shift mode.
+     - Minor
+     - The ECO writes its own chain table, and the scan shift simulation runs on the ECO's netlist
+       and that table. The hops into and out of each new flip-flop are read in both modes at both
+       corners with both clocks' latency (``make eco-timing``).
+     - ``make eco-scan-shift``, ``make eco-timing``, sign-off ``slack`` in shift mode at FF
+   * - 54
+     - The frozen check cannot read the layout tool's own database.
+     - Minor
+     - The start is release 1.2's routed DEF.
+     - The ECO's sign-off ``frozen`` check
+   * - 55
+     - New cells of no fence would be kept out of every fence and land away from their registers.
+     - Minor
+     - Each new cell joins its tile's configuration fence group before it is legalized, with every
+       other cell locked.
+     - Placement of the new cells in the ECO's record (``edit.tsv``)
+   * - 56
+     - Both modes hold ``scan_en`` constant, so no repair sees the slew of the scan-enable nets that
+       the new flip-flops load.
+     - Minor
+     - A design repair with ``scan_en`` free runs on those nets alone, every other net and start cell
+       held.
+     - The ECO's sign-off ``electrical`` check
+   * - 57
+     - A resized start cell would be legalized to a new site and fail the frozen placement item.
+     - Minor
+     - Start cells are locked around legalization, and no repair round touches them; none was
+       resized or moved.
+     - The ECO's ``frozen`` figures (``cells_resized``, ``cells_moved``)
+   * - 58
+     - The quadrant's hand-off views miss release 1.2's 0.5 ps limit, so views written again from the
+       ECO cannot hold every earlier target.
+     - Minor
+     - The miss stays listed with the ECO's figure, and the ECO goes on from the routed database.
+     - ``make eco-views-model-compare``

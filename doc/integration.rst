@@ -318,14 +318,18 @@ Index  Register                  Read value                                   Wr
 8'h01  ``CORRECTED_COUNT``       [15:0] codewords reported corrected          Clears the count
 8'h02  ``UNCORRECTABLE_COUNT``   [15:0] codewords reported uncorrectable      Clears the count
 8'h03  ``FIRST_FAIL_ADDRESS``    [31:0] burst address of the first report     Clears address and status
-8'h04  ``FIRST_FAIL_STATUS``     [0] valid, [1] kind (1 uncorrectable)        Clears address and status
+8'h04  ``FIRST_FAIL_STATUS``     [0] valid, [1] kind (1 uncorrectable),       Clears address and status
+                                 [2] overflow (release 1.3 on)
 ====== ========================= ============================================ ==========================
 
 The first-fail record holds the first report since reset or the last clear.
 Other indices read as zero and ignore writes. Each codeword with a nonzero
 syndrome, from a host read or from the read of a masked write, is reported
 once. The report increments the 16-bit count of its kind, which saturates at
-16'hFFFF, and loads the first-fail record when that record is not valid. A
+16'hFFFF, and loads the first-fail record when that record is not valid. From
+release 1.3, a report that finds the record valid sets its overflow bit instead,
+saturated counts or not, so you can tell that the address you read is not the
+only failure since the last clear. Releases 1.0 to 1.2 read bit 2 as zero. A
 write to a count or to the first-fail record clears it whatever the value.
 
 A packet takes effect between the commands before and after it. Every read

@@ -465,7 +465,8 @@ first-fail record clear it, whatever the value written.
      - Clears address and status
    * - 8'h04
      - ``FIRST_FAIL_STATUS``
-     - [0] valid, [1] kind (1 uncorrectable, 0 corrected)
+     - [0] valid, [1] kind (1 uncorrectable, 0 corrected), [2] overflow
+       (release 1.3 on; zero in releases 1.0 to 1.2)
      - 0
      - Clears address and status
    * - others
@@ -475,8 +476,14 @@ first-fail record clear it, whatever the value written.
      - Ignored
 
 Each report increments the count of its kind and, when ``FIRST_FAIL_STATUS``
-is not valid, loads the address and kind and sets valid. A clear and a report
-in the same cycle leave the register cleared and drop the report. The packet
+is not valid, loads the address and kind and sets valid. From release 1.3, a
+report that arrives while valid is already set sets overflow, whether or not
+the counts are saturated, and leaves the address and kind of the first report.
+A report in the cycle after the first capture is such a report. A write to
+``FIRST_FAIL_ADDRESS`` or ``FIRST_FAIL_STATUS`` clears overflow with the rest
+of the record, and reset clears it. A read of ``FIRST_FAIL_STATUS`` returns
+``{29'h0, overflow, kind, valid}``. A clear and a report in the same cycle
+leave the register cleared and drop the report. The packet
 order above keeps a report and a clear of one tile from meeting, because no
 read can be in flight behind a packet.
 

@@ -420,8 +420,9 @@ for the answer because no codeword can return while a packet is waiting.
 
 The top's ``ecc_csr`` holds, for each tile, ``CONTROL`` (the correction
 enable, reset 1), the saturating 16-bit counts of corrected and uncorrectable
-codewords, and the first failing address with its kind. The interface
-document gives the registers and their timing.
+codewords, and the first failing address with its kind. From release 1.3 the
+record also holds an overflow bit, set by any report that finds it valid. The
+interface document gives the registers and their timing.
 
 
 Reset and drain
@@ -1203,3 +1204,53 @@ virus workload (every tile alternating full writes with reads that carry one
 corrected symbol, data complemented every burst, masked writes merging
 throughout, under 50,000 cycles) and prints the three figures that the
 interface document defines.
+
+Release 1.3's testbench, built from release 1.2's with the patch in ``eco/``,
+adds ``+test=overflow``. It sends second reports after a first (corrected after
+corrected, uncorrectable after corrected, corrected after uncorrectable), a
+report in the cycle after the first capture, clears through each of the two
+first-fail registers, a quadrant reset in mid-traffic with overflow set and a
+``CFG_READ`` of ``FIRST_FAIL_STATUS`` in the first cycle after it, and reports
+while both counts are saturated, and checks each answer against a stated value.
+A clear and a report of one tile in the same cycle cannot be driven from the
+quadrant's ports, because the packet order keeps them apart, so the run tests
+them two cycles apart on both sides.
+
+
+Release 1.3: the overflow bit as an ECO
+---------------------------------------
+
+Release 1.3 adds bit 2 (overflow) to ``FIRST_FAIL_STATUS`` in each of the
+eight ``ecc_csr`` instances and changes nothing else. It is built as a late
+change to a released block. Release 1.2's RTL, constraints, scripts and sign-off
+configurations stay as they are, so ``make`` still rebuilds release 1.2 and
+signs it off. The change is a set of patches in ``eco/`` (RTL, reference model
+and testbench), which ``make eco-sources`` applies to a copy in the build
+folder, and an ECO on release 1.2's routed quadrant:
+
+1. The rebuilt release 1.2 outputs that the ECO reads (both levels' routed DEFs,
+   the tile's abstract and timing views, the quadrant's synthesized netlist and
+   its chain table) are compared with the SHA-256 sums in
+   ``eco/release_1_2.sha256``, and the ECO stops on any difference.
+2. The patched top is synthesized as release 1.2's top was. An equivalence run
+   of the frozen netlist against the patched one, register by register, names
+   the registers whose next state changed (``csr_rsp_data[2]`` of each tile)
+   and those that are new (``first_fail_overflow`` of each tile).
+3. The fan-in cones of those registers are taken from the patched netlist up
+   to the nets that the frozen netlist already has, matched by structure
+   (``flow/eco_cones.py``), and copied into the routed database. The old
+   read-select gates that nothing reads any more are removed.
+4. Each new cell joins its tile's configuration fence group and is legalized
+   beside its target with every other cell locked, in fill cells' place. Each
+   new flip-flop is the scan flip-flop of its neighbours, clocked from the
+   nearest leaf of its tile's bank and stitched after the nearest flip-flop of
+   the top's segment of a chain. The scan-enable nets that the new flip-flops
+   load get a design repair with ``scan_en`` free.
+5. The new and changed nets are routed incrementally, with the timing loaded,
+   and the ECO writes its own chain table (``flow/eco_edit.tcl``).
+
+The ECO's sign-off configuration, ``signoff/ecc_quadrant_eco1.toml``, holds
+the quadrant's limits unchanged and a ``[frozen]`` table against release 1.2's
+routed DEF. Its targets are release 1.2's, with at most twice the patch's own
+cells added (the cones' 127 cells), no start cell moved, and the ports, pins,
+pin order and outline unchanged.
