@@ -17,6 +17,24 @@ ecc_quadrant,setup_slack_ns,0.028114
 ecc_quadrant,synth_cells,15971
 ecc_quadrant,timed_endpoints,43028
 ecc_quadrant,wire_length_um,180909
+ecc_quadrant_eco1,bench_masked_write_interval_cycles,6.49
+ecc_quadrant_eco1,bench_read_latency_cycles,3
+ecc_quadrant_eco1,bench_throughput_gbps,281.63
+ecc_quadrant_eco1,bench_virus_end_ns,3764.6
+ecc_quadrant_eco1,bench_virus_start_ns,2090.2
+ecc_quadrant_eco1,cell_area_um2,4368.42
+ecc_quadrant_eco1,core_area_um2,182077
+ecc_quadrant_eco1,die_area_um2,185470
+ecc_quadrant_eco1,excepted_endpoints,4
+ecc_quadrant_eco1,exceptions,10
+ecc_quadrant_eco1,hold_slack_ns,0.005745
+ecc_quadrant_eco1,max_delays_ns,0.909
+ecc_quadrant_eco1,period_ns,0.909
+ecc_quadrant_eco1,power_mw,134.716
+ecc_quadrant_eco1,setup_slack_ns,0.028574
+ecc_quadrant_eco1,synth_cells,16025
+ecc_quadrant_eco1,timed_endpoints,43060
+ecc_quadrant_eco1,wire_length_um,181917
 ecc_tile,bench_masked_write_interval_cycles,6.49
 ecc_tile,bench_read_latency_cycles,3
 ecc_tile,bench_throughput_gbps,281.63
