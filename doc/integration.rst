@@ -40,6 +40,12 @@ time the quadrant flat. ``make views-check`` compares the quadrant's timing
 models with its own timing on a sample of host, PHY and scan ports at each
 corner, and fails on a difference of more than 3 ps or 2%.
 
+Release 1.3's views come from the ECO's database. You build them with
+``make eco-views`` (after ``make signoff`` or ``make eco eco-signoff``), which
+writes the same files to ``build/eco1/views/`` and runs the same checks. The
+ports, pins, pin order and outline are release 1.2's, and the pin tables in
+``doc/pins/`` hold for both releases.
+
 
 Floorplan and pins
 ------------------
