@@ -137,3 +137,9 @@ Rail  Tile      Quadrant     Sum        Sum x 1.2    Limit       Margin
 VDD   0.412%    1.493%       1.905%     2.286%       3%          0.714%
 VSS   0.381%    1.283%       1.664%     1.997%       3%          1.003%
 ===== ========= ============ ========== ============ =========== =======
+
+Release 1.3's ECO (release run of 79b27db) changed 127 cells in the top's configuration fences, and
+its sign-off read the same worst drops as release 1.2's, 10.5 mV (1.493%) on VDD at the same leaf
+buffer of tile 5's bank tree and 8.98 mV (1.283%) on VSS at tile 1's centre node, at 134.72 mW. The
+maps are ``runs/ecc_quadrant_eco1_VDD_ir.png`` and ``runs/ecc_quadrant_eco1_VSS_ir.png``, and the
+combined figures are those of release 1.2.

@@ -155,6 +155,46 @@ of the layouts, byte-equal), so its flat figures are for orientation only. The r
 below read sign-off's extraction at both levels. The cause of hold at FF rising by 0.1 and 0.3 ps
 at sign-off was not traced.
 
+Release run
+-----------
+
+``make signoff SIGNOFF_JOBS=12`` ran on a fresh clone of 79b27db with an empty home folder in 105
+minutes (``runs/release_1_3_signoff.txt``). It passed 19 of its 21 steps, and the other two are the
+listed misses of the quadrant's hand-off views. Release 1.2 came out as before: both routed DEFs
+equal the committed sums, SIGNOFF PASS for the tile (28 checks) and the quadrant (30), flat timing
++26.8 ps setup at SS and +8.4 / +7.4 ps hold at FF, and its views' comparison 268 of 76,854 items
+over the limit, as d05170a's. The ECO's layout equals run e1's byte for byte, and its sign-off gave
+SIGNOFF PASS with 31 checks, every goal met and ``record`` compared.
+
+=============================================== ================= =================
+Figure (ps unless named)                        Release 1.2       Release 1.3
+=============================================== ================= =================
+Setup at SS / TT / FF, func                     +28.1 / 153.0 /   +28.6 / 153.0 /
+                                                221.5             221.6
+Hold at SS / TT / FF, func                      +42.2 / 18.8 /    +42.8 / 18.9 /
+                                                6.8               6.9
+Hold at SS / TT / FF, shift                     +41.5 / 17.0 /    +41.1 / 17.3 /
+                                                5.4               5.7
+Flat setup at SS, func                          +26.8             +26.8
+Flat hold at FF, func / shift                   +8.4 / +7.4       +8.8 / +8.0
+Hand-off views against flat timing              -3.6 to +1.2,     -3.7 to +1.2,
+                                                268 items over    269 items over
+Power under the virus workload                  134.70 mW         134.72 mW
+Static IR drop, VDD / VSS                       1.493 / 1.283%    1.493 / 1.283%
+Combined IR at 1.2 times, VDD / VSS             2.286 / 1.997%    2.286 / 1.997%
+Clock slew                                      48.8              48.8
+``frozen``: added, removed, resized, moved      -                 127, 17, 0, 0
+Nets rerouted                                   -                 412
+=============================================== ================= =================
+
+The scan shift simulation on the ECO's netlist and chain table passed on all 16 chains, the
+four-state reset check passed at RTL, on the patched synthesized netlist and on the ECO's netlist,
+the twelve hand-written mutants were caught, and the hand-off views written again from the ECO's
+database passed ``views-check``, ``views-sdc-check`` and their bad cases. The pin tables equal
+release 1.2's (their header lines aside; the first comparison, with the header line, failed on
+it). The ECO's IR maps are ``runs/ecc_quadrant_eco1_VDD_ir.png`` and
+``runs/ecc_quadrant_eco1_VSS_ir.png``.
+
 What failed or went unchecked
 -----------------------------
 
@@ -166,3 +206,11 @@ What failed or went unchecked
   ``make eco-mutants-bad`` shows that check failing on an unchanged entry.
 * The timing-repair stage did not run a repair, because nothing missed; the repair step is
   untried on this layout.
+* Run e1's first full sign-off failed ``levels`` and left the tiles' power out, because the
+  tile's GDS in the working tree had been remade after its sign-off; the tile was signed off again
+  there (SIGNOFF PASS) before the ECO's figures were recorded. The release run has no such gap.
+* The hand-off views miss release 1.2's 0.5 ps limit on 269 items, one more than release 1.2's
+  views; that item was not traced.
+* The ECO's cone search finds the tree of clock buffers under each bank in the same way as the
+  release's clock balance script, with its own copy of the loop, since that frozen script cannot
+  change.

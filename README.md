@@ -11,61 +11,72 @@ and keeps each tile's error counts and first failing address. The tile
 
 ![Routed tile, with the TSV keep-out at its northeast corner](runs/ecc_tile_route.png)
 
-**Status: release 1.2, commit d05170a, open on one target.** Release 1.2 writes each level's
-timing views with setup and hold tables that count the level's own derates, compares them with
-flat timing pin by pin and edge by edge, and derives the constraints' and repairs' allowances
-again from that comparison (specification, Clocking, "Timing models of both levels"; run record
-`runs/release_1_2.rst`). Its first cut, d097cf7, missed the views' limits; the third attempt puts
-the tile's port buffers and a clock buffer at the tile's pins, so that a single pin capacitance
-describes each port's net, and the tiles' views now agree with flat timing on every pin and edge.
-One `make signoff` run on a fresh clone of d05170a (`runs/release_1_2_signoff.txt`) passed 12 of
-its 13 steps, with the other a listed miss, and gave SIGNOFF PASS for the tile (28 checks) and for
-the quadrant (30 checks), with every goal met and `record` compared at both levels. Its layouts
-equal tile trial s2 and quadrant trial t6 byte for byte. `make views` and its four checks then
-passed in the same clone (see `runs/release_1_2.rst`, Release run). The quadrant's hand-off views
-still miss release 1.2's limit on 268 of 76,854 items, listed in `tb/pending` after three
-attempts. Every other target of releases 1.0, 1.1 and 1.2 holds. Release 1.2's first cut is
-d097cf7 (`runs/release_1_2_first_signoff.txt`), release 1.1 is commit c6535c6
-(`runs/release_1_1.rst`) and release 1.0 commit 82ec258 (`runs/release_1_0.rst`).
+**Status: release 1.3, commit 79b27db, open on one target.** Release 1.3 adds bit 2 (overflow) to
+each tile's `FIRST_FAIL_STATUS` as a late change to release 1.2's frozen quadrant: release 1.2's
+RTL, constraints, scripts and sign-off configurations are unchanged and still rebuild and sign off
+release 1.2, and the change is the patches in `eco/` (RTL, reference model, testbench) and a
+scripted ECO on release 1.2's routed quadrant, checked first against committed sums of release
+1.2's outputs (specification, "Release 1.3: the overflow bit as an ECO"; run record
+`runs/release_1_3.rst`). The ECO copies the cones of the eight changed and eight new registers
+(127 cells) into the routed database, removes 17 old gates, moves no start cell, and routes the
+changed nets incrementally. One `make signoff` run on a fresh clone of 79b27db (`runs/release_1_3_signoff.txt`, 105 minutes) passed 19 of its 21 steps, with the other two listed misses: it rebuilt release 1.2 byte for byte (its start check passed on all eight sums) and signed it off as before, SIGNOFF PASS for the tile (28 checks) and the quadrant (30), and then gave SIGNOFF PASS for the ECO (31 checks, `frozen` included), with every goal met and `record` compared at all three. The quadrant's hand-off views, written again from the
+ECO's database, still miss release 1.2's limit of 0.5 ps of optimism, as release 1.2's do, and both
+misses stay listed in `tb/pending`. Every other target of releases 1.0 to 1.3 holds.
 
-Every release 1.2 figure below comes from d05170a's release run unless its row names another, and
-every release 1.1 figure from c6535c6's release run. Later commits change only documents and
+Release 1.2 is commit d05170a (`runs/release_1_2.rst`; its first cut d097cf7), release 1.1 commit
+c6535c6 (`runs/release_1_1.rst`) and release 1.0 commit 82ec258 (`runs/release_1_0.rst`). Each
+still builds from its own commit, and `make signoff` at release 1.3's commit rebuilds and signs off
+release 1.2 before the ECO.
+
+Every release 1.3 figure below comes from 79b27db's release run unless its row names another, and
+every release 1.2 figure from d05170a's release run. Later commits change only documents and
 records. For hand-off, read `doc/integration.rst`; the tools and which one runs each step are in
 `tools/README.rst`.
 
 ## Targets and results
 
-| Target | Limit | Release 1.1 (c6535c6) | Release 1.2 (d05170a) | Run |
+| Target | Limit | Release 1.2 (d05170a) | Release 1.3 (79b27db) | Run |
 |---|---|---|---|---|
-| Tiles' views against flat timing, every pin and edge, `func` | 1.2: none more than 0.5 ps better; host inputs at most 3 ps worse, others 10 ps | setup up to 39.8 ps better, hold at FF up to 16.1 ps better | -1.0 to +0.2 ps, every item passes (first cut: up to 7.2 ps better) | `make views-compare` |
-| Quadrant's hand-off views against flat timing, every port and edge | 1.2: as above | not compared | -3.6 to +1.2 ps, 268 of 76,854 items over 0.5 ps better (missed, `tb/pending`) | `make views-model-compare` |
-| Hold at FF, quadrant, sign-off's reading | 1.1: at least +5 ps in both modes | func +3.4 ps, shift +2.8 ps | func +6.8 ps, shift +5.4 ps (`host_cmd_valid` into tile 0) | quadrant sign-off `slack`, `goals` |
-| Hold at FF, flat timing | 1.1: at least +5 ps in both modes | func +7.7 ps, shift +7.0 ps | func +8.4 ps, shift +7.4 ps | `make flat-timing` |
-| Setup at SS, flat timing, `func` | 1.2: at least +15 ps | +4.5 ps | +26.8 ps | `make flat-timing` |
-| Allowances | 1.2: each derived from a figure of this release | 14 ps hold at the tiles' pins, 55 ps setup guard, 21 ps repair allowance | 9 ps (8 + 1, from 0.1 ps), 26 ps (0 + 15 + 11 ps), 30 ps (5 + 24.8 ps; the release layout needs 28 ps) | specification, Clocking; `make quadrant-grt-hold` |
-| Top hold buffers | 1.1: at most 8,000 | 7,127 | 7,265 (4,785 tree, 2,480 global route) | `make quadrant-census` |
-| Quadrant power under the virus workload | 1.1: below 135.83 mW | 134.62 mW | 134.70 mW | sign-off `power`, `goals` |
-| Top's own power by class | recorded | hold buffers 1.17, clock tree 4.96, registers 10.97, other 6.79, total 23.89 mW | hold buffers 1.17, clock tree 4.60, registers 10.97, other 6.69, total 23.42 mW | `make quadrant-power-classes` |
-| Top cells | recorded | 15,971 synthesized, 34,783 placed | 15,971 synthesized, 34,948 placed | `flow/report_cells.py` |
-| Clock latency, top's registers | recorded | 642.6 ps SS, 417.3 ps FF | 655.0 ps SS, 425.7 ps FF | `make quadrant-latency` |
-| Setup at SS, tile | slack at least 0 | +20.4 ps | +39.6 ps | tile sign-off `slack` |
-| Hold at SS and FF, tile | slack at least 0 | +30.6 ps SS, +8.8 ps FF | +27.2 ps SS, +9.3 ps FF | tile sign-off `slack` |
-| Setup at SS, quadrant | slack at least 0 | +55.7 ps, 27 ps too high (the tiles' pins lacked setup uncertainty) | +28.1 ps | sign-off `slack` |
-| Hold at SS, quadrant | slack at least 0 | +36.3 ps | +41.5 ps | sign-off `slack` |
-| Clock slew | at most 60 ps | 48.7 ps | 48.8 ps | sign-off `clocks` |
-| Tile utilization over core less keep-out | 51% to 53% | 52.5% | 52.4% | `flow/check_plan.py` |
-| Static IR drop, tile | at most 0.5% | 0.379% VDD, 0.400% VSS | 0.412% VDD, 0.381% VSS | sign-off `ir` |
-| Static IR drop, quadrant | at most 2.0% | 1.549% VDD, 1.277% VSS | 1.493% VDD, 1.283% VSS | sign-off `ir` |
-| Combined IR at 1.2 times the workload | at most 3% a rail | 2.313% VDD, 2.012% VSS | 2.286% VDD, 1.997% VSS | `make ir-combined` |
-| SLVT share | at most 25% a level | 1.5% tile, 2.4% quadrant | 1.8% tile, 1.3% quadrant | `flow/report_cells.py` |
-| Tile and quadrant die | at most 19,550 and 188,000 um2 | 19,534.9 and 185,470 um2 | unchanged | sign-off `goals` |
-| Read latency, throughput, masked-write interval | 6 cycles, 281.6 Gb/s, 8 cycles | 3, 281.63, 6.49 | unchanged (testbench locked) | testbench |
-| Line and branch coverage, mutants | 90%; 85% of 30, 70% of 20 | 100%, 100%; 30 of 30, 18 of 20 | unchanged | coverage and mutant checks |
+| ECO sign-off, same limits, `frozen` included | 1.3: SIGNOFF PASS | - | SIGNOFF PASS, 31 checks, goals met, `record` compared | `make eco-signoff` |
+| Release 1.2's sign-off of both levels from the same checkout | 1.3: SIGNOFF PASS, figures within `record` | SIGNOFF PASS | SIGNOFF PASS at both levels (28 and 30 checks), figures equal d05170a's, `record` compared | `make signoff` |
+| Start of the ECO against release 1.2's sums | 1.3: equal, stop on any difference | - | 8 of 8 files equal; a changed DEF stops it | `make eco-start-check`, `eco-start-check-bad` |
+| Ports, pins, pin order, outline | 1.3: unchanged | - | unchanged (sign-off `frozen`; pin tables equal release 1.2's) | `frozen`, `make eco-pin-orders` |
+| Start cells moved | 1.3: 0, listed exceptions aside | - | 0 moved, 0 resized; 17 removed and 8 clock sinks added, listed | sign-off `frozen` |
+| Cells added | 1.3: at most twice the patch's 127 | - | 127 | sign-off `frozen`, `goals` |
+| Nets rerouted | 1.3: recorded with reasons | - | 412: 127 new, 241 with changed pins, 17 removed, 27 moved aside by the router (sign-off `frozen`) | `make eco-nets` |
+| Tiles' views against flat timing, every pin and edge, `func` | 1.2: none more than 0.5 ps better; host inputs at most 3 ps worse, others 10 ps | -1.0 to +0.2 ps, every item passes (first cut: up to 7.2 ps better) | unchanged (tile not touched) | `make views-compare` |
+| Quadrant's hand-off views against flat timing, every port and edge | 1.2: as above | -3.6 to +1.2 ps, 268 of 76,854 items over 0.5 ps better (missed, `tb/pending`) | -3.7 to +1.2 ps, 269 of 76,854 items over 0.5 ps better (missed, `tb/pending`) | `make views-model-compare` |
+| Hold at FF, quadrant, sign-off's reading | 1.1: at least +5 ps in both modes | func +6.8 ps, shift +5.4 ps (`host_cmd_valid` into tile 0) | func +6.9 ps, shift +5.7 ps | quadrant sign-off `slack`, `goals` |
+| Hold at FF, flat timing | 1.1: at least +5 ps in both modes | func +8.4 ps, shift +7.4 ps | func +8.8 ps, shift +8.0 ps | `make flat-timing` |
+| Setup at SS, flat timing, `func` | 1.2: at least +15 ps | +26.8 ps | +26.8 ps | `make flat-timing` |
+| Allowances | 1.2: each derived from a figure of this release | 9 ps (8 + 1, from 0.1 ps), 26 ps (0 + 15 + 11 ps), 30 ps (5 + 24.8 ps; the release layout needs 28 ps) | unchanged (no constraint, derate, uncertainty or budget changes) | specification, Clocking; `make quadrant-grt-hold` |
+| Top hold buffers | 1.1: at most 8,000 | 7,265 (4,785 tree, 2,480 global route) | unchanged (the ECO adds none) | `make quadrant-census` |
+| Quadrant power under the virus workload | 1.1: below 135.83 mW | 134.70 mW | 134.72 mW | sign-off `power`, `goals` |
+| Top's own power by class | recorded | hold buffers 1.17, clock tree 4.60, registers 10.97, other 6.69, total 23.42 mW | not remeasured | `make quadrant-power-classes` |
+| Top cells | recorded | 15,971 synthesized, 34,948 placed | 16,033 synthesized (patched), 35,058 placed (127 added, 17 removed) | `flow/report_cells.py` |
+| Clock latency, top's registers | recorded | 655.0 ps SS, 425.7 ps FF | not remeasured (8 sinks added on existing leaves) | `make quadrant-latency` |
+| Setup at SS, tile | slack at least 0 | +39.6 ps | unchanged (tile not touched) | tile sign-off `slack` |
+| Hold at SS and FF, tile | slack at least 0 | +27.2 ps SS, +9.3 ps FF | unchanged (tile not touched) | tile sign-off `slack` |
+| Setup at SS, quadrant | slack at least 0 | +28.1 ps | +28.6 ps | sign-off `slack` |
+| Hold at SS, quadrant | slack at least 0 | +41.5 ps | func +42.8 ps, shift +41.1 ps | sign-off `slack` |
+| Clock slew | at most 60 ps | 48.8 ps | 48.8 ps | sign-off `clocks` |
+| Tile utilization over core less keep-out | 51% to 53% | 52.4% | unchanged | `flow/check_plan.py` |
+| Static IR drop, tile | at most 0.5% | 0.412% VDD, 0.381% VSS | unchanged | sign-off `ir` |
+| Static IR drop, quadrant | at most 2.0% | 1.493% VDD, 1.283% VSS | 1.493% VDD, 1.283% VSS (unchanged) | sign-off `ir` |
+| Combined IR at 1.2 times the workload | at most 3% a rail | 2.286% VDD, 1.997% VSS | 2.286% VDD, 1.997% VSS | `make ir-combined` |
+| SLVT share | at most 25% a level | 1.8% tile, 1.3% quadrant | 1.8% tile (unchanged), 1.3% quadrant | `flow/report_cells.py` |
+| Tile and quadrant die | at most 19,550 and 188,000 um2 | unchanged | unchanged | sign-off `goals` |
+| Read latency, throughput, masked-write interval | 6 cycles, 281.6 Gb/s, 8 cycles | unchanged (testbench locked) | unchanged (patched testbench) | testbench |
+| Line and branch coverage, mutants | 90%; 85% of 30, 70% of 20 | unchanged | 100%, 100%; 30 of 30, 18 of 20; 12 of 12 hand-written overflow mutants | coverage and mutant checks |
 
-Release 1.0's figures (82ec258) are in `runs/release_1_0.rst` and release 1.1's README table;
-release 1.2's first cut (d097cf7) is in `runs/release_1_2.rst`, First release run.
+Release 1.0's figures (82ec258) are in `runs/release_1_0.rst`, release 1.1's (c6535c6) in
+`runs/release_1_1.rst` and in the README at d05170a, and release 1.2's first cut (d097cf7) in
+`runs/release_1_2.rst`, First release run.
 
-The release run's excerpt (`runs/release_1_2_signoff.txt`) gives the figures this
+Release 1.3's release run is excerpted in `runs/release_1_3_signoff.txt` and read in
+`runs/release_1_3.rst`, with tile 0's configuration fence before and after the ECO in
+`runs/eco1_csr0.png` and the ECO's IR maps in `runs/ecc_quadrant_eco1_VDD_ir.png` and
+`runs/ecc_quadrant_eco1_VSS_ir.png`. Release 1.2's excerpt (`runs/release_1_2_signoff.txt`) gives the figures this
 table points to, and `runs/release_1_2_compare.txt` and `runs/release_1_2_compare_model.txt` the
 views' comparisons. The routed tile is drawn in `runs/ecc_tile_route.png`, and the
 routed quadrant in `runs/ecc_quadrant_route.png` and, around its middle channel, in
@@ -84,7 +95,16 @@ Closed:
 - Specification, interface document, integration notes and design review (`doc/`), Python
   reference models and Murphi models of the command stream (`model/`).
 - Full RTL of both levels, and the quadrant testbench with eleven runs that pass, with 100% line
-  and branch coverage and the mutant bars met. The RTL and the testbench are frozen.
+  and branch coverage and the mutant bars met. The RTL and the testbench are frozen at release
+  1.2's, and release 1.3's changes to them are patches in `eco/`.
+- Release 1.3's overflow bit: the patched RTL, reference model and testbench (a twelfth run,
+  `+test=overflow`, with 100% coverage, the mutant bars and 12 of 12 hand-written mutants of the new
+  logic), and the ECO on release 1.2's routed quadrant, started only after release 1.2's outputs
+  equal their committed sums, with the changed registers found by an equivalence run of the two
+  netlists, the cones copied into each tile's configuration fence, the new scan flip-flops clocked
+  from their banks' leaves and stitched into the top's segments, and the changed nets routed
+  incrementally. The ECO's own sign-off, scan shift simulation, four-state reset check, flat timing,
+  hand-off views with their checks, pin tables and IR maps run in `make signoff`.
 - The tile at the 52% outline and the quadrant's designed clock trunk, signed off in release 1.0.
 - Release 1.1's repair of the top's hold: the hold cells freed at both repairs around a repair
   that fixes hold alone, shift mode repaired at both, the PHY write outputs repaired as sign-off
@@ -129,12 +149,19 @@ Open:
   starts at a buffer beside its pin, and the rise was not traced further.
 - The trunk did not lower the clock latency (`runs/quadrant_clock_trunk.rst`).
 - The typical-corner views are written but not signed off.
+- The quadrant's hand-off views written again from release 1.3's ECO database miss the same limit
+  (`tb/pending`, `eco-views-model-compare`; figure in `runs/release_1_3.rst`).
+- A clear and a report of one tile in the same cycle cannot be driven from the quadrant's ports,
+  so the patched testbench tests them two cycles apart. Sign-off's mutant draws placed no mutant in
+  the new logic; the hand-written mutants stand in for them.
 
 ## Building and checking
 
 The test command is `make ci`, which `.ci/run` calls. It runs these steps in three chains side
 by side (`tests/run_steps.sh`), and counts them:
 
+- the sign-off command's lock, design and bench checks on release 1.3's patched sources
+  (`make bench-eco-ci`, which applies the patches first);
 - the sign-off command's function checks (lock, design, bench, coverage,
   mutants) at both levels;
 - the tile's synthesis and layout through detailed placement, with a gate
@@ -152,8 +179,7 @@ by side (`tests/run_steps.sh`), and counts them:
 - the four-state reset check of both levels at RTL, shown failing on an RTL
   copy with one valid register left out of reset.
 
-On a fresh clone of d05170a with an empty home folder, `.ci/run` passed 10 of 10 steps in
-9 minutes.
+On a fresh clone of 79b27db with an empty home folder, `.ci/run` passed 11 of 11 steps in 9 minutes.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
 sign-off command on the tile and then on the quadrant (the tile's views are
@@ -162,11 +188,17 @@ the comparisons of both levels' views with flat timing (the quadrant's a listed 
 scan shift simulation, the four-state reset check and the layout
 reports with their bad cases. It also holds the routed tile to its
 utilization band, compares the committed bump feed points with the routed
-quadrant, and adds the two levels' IR drop at 1.2 times the workload's power.
+quadrant, and adds the two levels' IR drop at 1.2 times the workload's power. Then it runs
+release 1.3's ECO: the start check against `eco/release_1_2.sha256` and its bad case, the patched
+top's synthesis, the ECO itself (`make eco`), the list of rerouted nets, the ECO's sign-off and its
+timing reads, flat timing, scan shift simulation and the four-state reset check on the ECO's
+netlist, the hand-written mutants, the hand-off views written again from the ECO's database with
+their checks, the pin tables against release 1.2's, the IR maps, and the views' comparison with
+flat timing (a listed miss).
 Before its first step it checks every tool, the flow and the Python modules
 listed below (`make prerequisites`), and stops there, naming each one that is
-missing. It runs outside CI; on a fresh clone of d05170a with
-`SIGNOFF_JOBS=12` it took 61 minutes. `make views` writes the hand-off
+missing. It runs outside CI; on a fresh clone of 79b27db with
+`SIGNOFF_JOBS=12` it took 105 minutes. `make views` writes the hand-off
 views of both levels, `make views-check` compares the writer's timing models with
 the quadrant's own timing on sign-off's extraction and `make views-sdc-check` the
 constraint views with the project's constraints (13 minutes together in the clone of d05170a, with both layouts remade), and `make pin-orders` writes the pin tables
@@ -190,6 +222,7 @@ PyYAML, and Debian's `python3-matplotlib` for the IR maps; and, for
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | Quadrant testbench, its runs and the pending list (all three locked while a release that changes power, area or speed is open) |
 | `model/` | Python reference models and Murphi models of the ordering rules |
+| `eco/` | Release 1.3's patches of the RTL, reference model and testbench, and the sums of release 1.2's outputs that the ECO starts from |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Floorplan, power grid, scan, placement, report and check scripts, and the flow's settings by level |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
