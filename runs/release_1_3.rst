@@ -211,6 +211,6 @@ What failed or went unchecked
   there (SIGNOFF PASS) before the ECO's figures were recorded. The release run has no such gap.
 * The hand-off views miss release 1.2's 0.5 ps limit on 269 items, one more than release 1.2's
   views; that item was not traced.
-* The ECO's cone search finds the tree of clock buffers under each bank in the same way as the
-  release's clock balance script, with its own copy of the loop, since that frozen script cannot
+* The ECO's search for the nearest clock leaf walks each bank's tree of buffers as the release's
+  clock balance script does, with its own copy of that loop, since the frozen script must not
   change.
