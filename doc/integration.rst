@@ -147,8 +147,7 @@ tiles in the north strip, to the middle of each half of the row, then to the
 middle of each pair of tiles, and then to a tap above each tile's ``clk`` pin.
 All taps have the same wire length and the same cells ahead of them. The trunk
 is made of strong low-threshold buffers, with repeaters at most 185 um apart,
-placed and fixed by the flow and routed on M6 and M7 at double width and
-spacing. Each tap drives three loads:
+placed and fixed by the flow and routed on M6 and M7. Each tap drives three loads:
 
 * the tile's ``clk`` pin
 * a bank root for the top's registers of that tile, which are its PHY register
@@ -288,18 +287,22 @@ returns to 1 (correction on), and the counts and the first-fail record are
 cleared.
 
 After power-up, ``phy_cmd_valid``, ``phy_cmd`` and ``phy_wr_cw`` are unknown
-until the first reset reaches the PHY registers. ``host_rd_data`` and ``host_rd_status`` are
+until the first reset reaches the PHY registers, and ``host_cmd_ready``,
+``host_wr_ready`` and ``host_rd_valid`` until cycle *k* + 2 of the first
+reset. ``host_rd_data`` and ``host_rd_status`` are
 never reset, so they carry meaning only while ``host_rd_valid`` is high.
 
-For the first access you may keep the valids high through reset, since no
-transfer can take place then. Restart the command and write-data channels
+For the first access you may keep the valids high from cycle *k* + 2, since
+no transfer can take place from then on. Commands and beats offered in cycles
+*k* and *k* + 1 can still be taken, and the reset cancels them. Restart the command and write-data channels
 together, because the first write beat transferred after a reset belongs to
 the first ``WRITE`` taken after it. Do not send again a write beat for a
 command taken before the reset.
 
 In operation, the controller must offer the write beat of every ``WRITE`` it
 has transferred, and take every read beat, without waiting for a later command
-to be taken. The PHY side must execute the commands in the order of
+to be taken or answered (its read beat, or ``host_cmd_ready`` rising after a
+packet). The tile then never deadlocks. The PHY side must execute the commands in the order of
 ``phy_cmd`` and return the codeword of each read on ``phy_rd_cw`` with
 ``phy_rd_valid`` high exactly 32 cycles after the read was on ``phy_cmd``. The
 quadrant cannot stall a return. The ECC quadrant interface document, sections

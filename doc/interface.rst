@@ -15,7 +15,9 @@ Every port except ``rst_n``, ``scan_mode`` and the scan ports is synchronous to
 the rising edge of ``mclk``. Cycle *n* is the clock period that begins at
 rising edge *n*, and a signal "in cycle *n*" is the value that edge *n* + 1
 samples. A transfer on a valid/ready channel takes place in every cycle in
-which both valid and ready are high.
+which both valid and ready are high. The host may change or withdraw a
+command or write beat that has not been transferred. A read beat, once on
+``host_rd_*``, stays unchanged until it is transferred or a reset cancels it.
 
 Bit *k* of a one-bit-per-tile quadrant port belongs to tile *k*. A wider
 quadrant port holds tile *t* in bits ``[t*W +: W]``, where *W* is the tile's
@@ -268,7 +270,11 @@ Commands
 
 A command is 40 bits. The host offers write data on its own channel. The
 tile joins each ``WRITE`` with the next write beat in order, and the beat may
-be transferred before, with or after its command.
+be transferred before, with or after its command. Outside reset, the drain and
+a packet's window, ``host_cmd_ready`` is high in every cycle in which fewer
+than two commands are in the front end (its head included), and
+``host_wr_ready`` in every cycle in which fewer than two write beats wait
+there.
 
 .. list-table::
    :header-rows: 1
@@ -332,7 +338,7 @@ If the old data of a masked write is uncorrectable, the merge uses the old
 bytes as read and the write-back carries the poison pattern: the encoded
 codeword with check symbols 0 and 1 each inverted (XOR 8'hFF). Every later
 read of that burst reports it uncorrectable and returns the merged data,
-until the burst is written again. The read of a masked write is always
+until a full write rewrites it. The read of a masked write is always
 corrected, whatever the correction enable.
 
 
@@ -361,9 +367,11 @@ was issued, which the packet order fixes (section Configuration packets).
      - 2'b10, data as read
 
 An error in a check symbol gives status 2'b01 with correction enabled and
-leaves the data bits as read, which are then right. Three or more symbols in
-error are beyond the code and can be reported as any of the three results.
-A poisoned burst with one more symbol in error is such a case.
+leaves the data bits as read, which are then right. With correction enabled,
+three or more symbols in error are beyond the code and can be reported as any
+of the three results. A poisoned burst with one more symbol in error is such a
+case. With correction disabled every nonzero syndrome gives 2'b10 and the data
+as read.
 
 Each codeword with a nonzero syndrome, from a host read or from the read of a
 masked write, is reported to the top once (``csr_err_*``) with the result
@@ -592,10 +600,10 @@ can be issued one a cycle.
 (``MERGE_DEPTH``) from its issue until its write-back is issued. A masked
 write without a free entry waits, stalling the channel behind it.
 
-The host must offer the write beat of every ``WRITE`` it has transferred
-without waiting for a later command to be taken, and must take every read
-beat without waiting for a later command to be taken. The tile then never
-deadlocks.
+The host must offer the write beat of every ``WRITE`` it has transferred,
+and take every read beat, without waiting for a later command to be taken or
+answered (its read beat, or ``host_cmd_ready`` rising after a packet). The
+tile then never deadlocks.
 
 
 Reset
@@ -635,12 +643,13 @@ the edges above, a command offered from cycle *m* + 50 on is taken in cycle
 first read taken after it.
 
 The host must treat every transfer that had not completed before the reset
-as withdrawn. It may keep its valids high during reset, since no transfer
-can take place then, but it restarts both channels together: the first write
-beat transferred after a reset belongs to the first ``WRITE`` taken after it.
-A write beat for a command taken before the reset is not sent again. A reset
-between a ``WRITE`` and its beat therefore cancels the ``WRITE``, and the
-next ``WRITE`` is joined with its own beat.
+as withdrawn. Commands and beats can still be taken in cycles *k* and *k* + 1,
+and the reset cancels them. From cycle *k* + 2 no transfer can take place, so
+the host may keep its valids high from then on. It restarts both channels
+together: the first write beat transferred after a reset belongs to the first
+``WRITE`` taken after it. A write beat for a command taken before the reset is
+not sent again. A reset between a ``WRITE`` and its beat therefore cancels the
+``WRITE``, and the next ``WRITE`` is joined with its own beat.
 
 
 Testbench figures
@@ -658,8 +667,8 @@ window of that run in which the host offers the stated traffic to every tile.
      - Definition
      - Limit
    * - ``throughput_gbps``
-     - 256 times the number of beats transferred on ``host_wr_*`` and
-       ``host_rd_*`` in the window, divided by the window's length in cycles
+     - 256 times the number of beats of the ``READ``\ s and full writes taken
+       in the window, divided by the window's length in cycles
        times the clock period (0.909 ns), in Gb/s. The window has an even
        length of at least 2,000 cycles, within a stretch in which the host
        offers one ``READ`` or full write every cycle, with its write beat in
