@@ -68,7 +68,9 @@ matching every position.
 A masked write whose old data is uncorrectable is written back poisoned: the
 merged data is encoded and check symbols 0 and 1 are each XORed with 8'hFF.
 This is a two-symbol error, so every later read of the burst reports it
-uncorrectable and returns the merged data. One further symbol error on a
+uncorrectable and returns the merged data, until a full write rewrites it. A
+masked write keeps the poison, since its own read of the burst is
+uncorrectable. One further symbol error on a
 poisoned burst makes three, which the code does not cover. The reference
 model finds 2 of the 8,160 such errors in a data symbol (32 positions times
 255 values) that are then reported corrected.
@@ -637,8 +639,9 @@ the middle of each pair of tiles, then to a tap directly above each tile's
 ``clk`` pin. The root stands at the midpoint of the eight ``clk`` pins, so
 every tap is the same wire length from it and has the same cells ahead of it.
 Repeaters stand at most 185 um apart, and every trunk cell is a BUFx24 at low
-threshold, placed by the script and fixed. The trunk's nets have a rule of
-double width and spacing, and clock nets that reach no register route on M6
+threshold, placed by the script and fixed. The trunk's nets are assigned a
+rule of double width and spacing, but the router does not build it, so the
+trunk is at the default width. Clock nets that reach no register route on M6
 and M7 alone. Each tap drives its tile's ``clk`` pin, a bank root for the
 top's registers that serve the tile, and a root for the lock-up latches after
 the tile. The registers are taken by position: the tile's PHY register bank
