@@ -674,7 +674,10 @@ window of that run in which the host offers the stated traffic to every tile.
        offers one ``READ`` or full write every cycle, with its write beat in
        the same cycle and ``host_rd_ready`` high. It starts at least 64 cycles
        after the stretch starts and ends with its last command. The worst
-       tile is the one with the lowest figure.
+       tile is the one with the lowest figure. The testbench counts the
+       beats transferred on ``host_wr_*`` and ``host_rd_*`` in the window;
+       its stretch alternates full writes and ``READ``\ s, so the two counts
+       are equal there (one beat a cycle on every tile in the workload run).
      - at least 281.6
    * - ``read_latency_cycles``
      - For each ``READ`` whose data finds the return buffer empty and the
