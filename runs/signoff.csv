@@ -12,7 +12,7 @@ ecc_quadrant,exceptions,10
 ecc_quadrant,hold_slack_ns,0.005438
 ecc_quadrant,max_delays_ns,0.909
 ecc_quadrant,period_ns,0.909
-ecc_quadrant,power_mw,134.701
+ecc_quadrant,power_mw,156.023
 ecc_quadrant,setup_slack_ns,0.028114
 ecc_quadrant,synth_cells,15971
 ecc_quadrant,timed_endpoints,43028
@@ -30,7 +30,7 @@ ecc_quadrant_eco1,exceptions,10
 ecc_quadrant_eco1,hold_slack_ns,0.005745
 ecc_quadrant_eco1,max_delays_ns,0.909
 ecc_quadrant_eco1,period_ns,0.909
-ecc_quadrant_eco1,power_mw,134.716
+ecc_quadrant_eco1,power_mw,156.038
 ecc_quadrant_eco1,setup_slack_ns,0.028574
 ecc_quadrant_eco1,synth_cells,16025
 ecc_quadrant_eco1,timed_endpoints,43060
@@ -47,7 +47,7 @@ ecc_tile,excepted_endpoints,0
 ecc_tile,exceptions,2
 ecc_tile,hold_slack_ns,0.009274
 ecc_tile,period_ns,0.909
-ecc_tile,power_mw,13.9095
+ecc_tile,power_mw,16.5748
 ecc_tile,setup_slack_ns,0.039573
 ecc_tile,synth_cells,32172
 ecc_tile,timed_endpoints,68532
