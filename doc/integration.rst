@@ -408,7 +408,8 @@ The views and analyses leave out the following.
   other arrival (early for setup, late for hold), so it reads the outputs of
   the views 16 to 63 ps differently. Time the views in OpenROAD or OpenSTA.
 * In the quadrant's IR analysis each tile draws its sign-off power under the
-  same workload at a single node at its centre. The figure is the drop from
+  same workload, taken in the same virus window, at a single node at its
+  centre. The figure is the drop from
   the bumps to the tiles' centres and the top's cells, and does not show how a
   tile's current spreads over its M6 pins. The tile's own analysis covers that
   part with each pin held at the supply. ``flow/ir_combined.py``

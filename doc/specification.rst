@@ -998,16 +998,25 @@ never over all straps.
 
 The limit is 3% of the supply per rail at 1.2 times the power of the virus
 workload. Drop is linear in current, so that is 3%/1.2 = 2.5% at the
-workload's own power, which the sign-off run uses. The drops of the two
-levels add. The tile, fed over its M6 pins, holds 0.5% (its own grid drops
+workload's own power, which the sign-off runs of both levels use: each takes
+its power from the workload run's activity between the figures
+``virus_start_ns`` and ``virus_end_ns``, the virus window alone. The drops of
+the two levels add. The tile, fed over its M6 pins, holds 0.5% (its own grid drops
 about 0.2%), and the quadrant, from the bumps to the tiles' pins and the
 top's cells, holds 2.0%. At the nominal 0.7 V these are 3.5 mV and 14 mV. The
 quadrant's share is the larger because it loses bumps to the keep-outs. A pad
 overlaps a keep-out whenever its centre is within 8 um of it, a window of
 68.2 by 50.8 um, which is wider and taller than the pitch, so at least one
 bump position of every tile's span falls on its keep-out at any offset of the
-array. At about 18 mW a tile under the virus the power density is about
-0.9 W/mm², and a quadrant draws about 230 mA.
+array. In the virus window a tile draws 16.57 mW, 0.85 W/mm² over its die,
+and the quadrant 156.0 mW, about 223 mA (release 1.3's sign-off with the
+tile's power in the window, ``runs/virus_window_power.rst``).
+
+Release 1.1's power goal for the quadrant, below release 1.0's 135.83 mW,
+was set when the tile's sign-off took its power over the whole workload run
+(13.91 mW, quadrant 134.70 mW). Taken in the window, the quadrant misses it
+by about 20 mW with the layout unchanged. The goal stands, and the miss is
+listed as pending with both figures.
 
 In the quadrant's analysis each tile is a hardened block, and its current is
 the tile's own sign-off power under the same workload, drawn at a single node
@@ -1202,11 +1211,15 @@ and is written from this specification and the interface document. Its runs
 are named by their plusargs: ``+test=code``, ``+test=random +seed=1``,
 ``+test=random +seed=2``, ``+test=hazards``, ``+test=config``,
 ``+test=stalls``, ``+test=reset``, ``+test=masked``,
-``+test=counterexamples`` and ``+test=workload``. The workload run is the
-virus workload (every tile alternating full writes with reads that carry one
-corrected symbol, data complemented every burst, masked writes merging
-throughout, under 50,000 cycles) and prints the three figures that the
-interface document defines.
+``+test=counterexamples`` and ``+test=workload``. The workload run, under
+50,000 cycles, fills the read set, runs a stretch of full writes and
+corrected reads for the throughput figure, then the virus workload (every
+tile alternating full writes with reads that carry one corrected symbol, data
+complemented every burst, a masked write merging every eighth command)
+between its figures ``virus_start_ns`` and ``virus_end_ns``, and last a
+stretch of masked writes alone. It prints the three figures that the
+interface document defines, and both levels take their power in its virus
+window.
 
 Release 1.3's testbench, built from release 1.2's with the patch in ``eco/``,
 adds ``+test=overflow``. It sends second reports after a first (corrected after

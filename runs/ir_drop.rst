@@ -1,14 +1,21 @@
 Static IR drop under the virus workload
 =======================================
 
-This record reads the per-rail IR maps of tile run 16 and quadrant run 18, from the release
-run, ``make signoff`` on a fresh clone of commit 82ec258. Release 1.1 changed only the top's hold
-buffers, and its figures close the record. The committed quadrant maps are release 1.1's. The drops come from the sign-off command's ``ir`` check at the power of the virus workload (``+test=workload``, between
-``virus_start_ns`` and ``virus_end_ns``), and the maps from ``flow/ir_map.py`` on its voltage files
-(``make tile-reports quadrant-reports``). The limit is 3% per rail at 1.2 times that power, so 2.5%
-at the workload's own power, shared as 0.5% for the tile and 2.0% for the quadrant (specification,
-Power). The regional figures below were taken from the voltage files with a short script in a
-scratch session, over the terminals in each box; they are not part of the project's checks.
+This record reads the per-rail IR maps of each release's sign-off. The drops come from the
+sign-off command's ``ir`` check and the maps from ``flow/ir_map.py`` on its voltage files
+(``make tile-reports quadrant-reports``, ``make eco-reports``). The limit is 3% per rail at 1.2
+times the power of the virus workload, so 2.5% at the workload's own power, shared as 0.5% for the
+tile and 2.0% for the quadrant (specification, Power).
+
+The current figures are in the last section, Virus window: both levels take their power from the
+``+test=workload`` run between ``virus_start_ns`` and ``virus_end_ns``, and the committed maps are
+those. In every earlier section the top's power was taken in that window but the tile's over the
+whole workload run (fill, full-rate stretch, virus and masked-write stretch), at 13.84 to 13.91 mW
+against 16.57 mW in the window, so those tile drops, the tiles' current in the quadrant's figures
+and the combined sums are not figures of the virus. The earlier sections read tile run 16 and
+quadrant run 18 from release 1.0's release run (a fresh clone of commit 82ec258), and then each
+later release. The regional figures below were taken from the voltage files with a short script in
+a scratch session, over the terminals in each box; they are not part of the project's checks.
 
 Tile
 ----
@@ -143,3 +150,28 @@ its sign-off read the same worst drops as release 1.2's, 10.5 mV (1.493%) on VDD
 buffer of tile 5's bank tree and 8.98 mV (1.283%) on VSS at tile 1's centre node, at 134.72 mW. The
 maps are ``runs/ecc_quadrant_eco1_VDD_ir.png`` and ``runs/ecc_quadrant_eco1_VSS_ir.png``, and the
 combined figures are those of release 1.2.
+
+Virus window
+------------
+
+From commit 347bf48 the tile's sign-off takes its power in the virus window, as the quadrant's does
+(run w1 and the release run of f3f373b, ``runs/virus_window_power.rst``). No layout changed. The
+tile draws 16.57 mW. Its worst drop is 3.21 mV (0.459%) on VDD at clock leaf buffer
+``clkbuf_leaf_82`` at (104.3, 106.1) um, in the north band beside the keep-out's west edge, and
+3.06 mV (0.437%) on VSS at ``clkbuf_leaf_9`` at (55.7, 62.1) um (``runs/ecc_tile_VDD_ir.png``,
+``runs/ecc_tile_VSS_ir.png``). Release 1.2's quadrant and release 1.3's ECO draw 156.02 and
+156.04 mW. Both read 11.5 mV (1.637%) on VDD at tile 3's centre node, (622.2, 64.6) um, and
+10.7 mV (1.523%) on VSS at tile 1's centre node (``runs/ecc_quadrant_VDD_ir.png``,
+``runs/ecc_quadrant_VSS_ir.png``, ``runs/ecc_quadrant_eco1_VDD_ir.png``,
+``runs/ecc_quadrant_eco1_VSS_ir.png``). With the tiles' current 19% higher and the top's
+unchanged, the worst VDD point moved from a bank leaf to a tile's centre node, where the whole
+tile's current is drawn at one node. The regional figures were not taken again.
+
+===== ========= ============ ========== ============ =========== =======
+Rail  Tile      Quadrant     Sum        Sum x 1.2    Limit       Margin
+===== ========= ============ ========== ============ =========== =======
+VDD   0.459%    1.637%       2.096%     2.516%       3%          0.484%
+VSS   0.437%    1.523%       1.961%     2.353%       3%          0.647%
+===== ========= ============ ========== ============ =========== =======
+
+Every share holds: the tile 0.5% (margin 0.29 mV on VDD), the quadrant 2.0% and the sum 3%.
