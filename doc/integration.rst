@@ -171,16 +171,18 @@ spread is the latest arrival less the earliest.
 ============================================ ========== ==========
 Figure                                       SS         FF
 ============================================ ========== ==========
-``mclk`` insertion to the top's registers    622.0 ps   405.4 ps
-``mclk`` insertion to the tiles' registers   637.0 ps   415.7 ps
-Spread of the top's registers                41.7 ps    30.9 ps
-Spread of the tiles' ``clk`` pins            9.2 ps     8.4 ps
+``mclk`` insertion to the top's registers    655.0 ps   425.7 ps
+``mclk`` insertion to the tiles' registers   662.8 ps   433.6 ps
+Spread of the top's registers                51.6 ps    44.8 ps
+Spread of the tiles' ``clk`` pins            17.3 ps    15.2 ps
 ============================================ ========== ==========
 
-The figures are the late arrivals of quadrant run q2 (release 1.2), from
-``flow/report_clock.tcl`` on the routed layout with the flow's extraction in
-the release run. The tiles' ``clk`` pins are reached at 418.9 to 428.5 ps at
-SS and 284.5 to 292.4 ps at FF (sign-off's extraction, ``make views-compare``).
+The figures are the late arrivals in release 1.3's handed-off layout (the
+ECO on quadrant trial t6), from ``flow/report_clock.tcl`` with the flow's
+extraction (``make eco-reports``), in the release run of commit f3f373b. The
+tiles' ``clk`` pins are reached at 407.2 to 424.5 ps at SS and 275.4 to
+290.6 ps at FF, and each tile's registers 245.5 ps (SS) and 149.4 ps (FF)
+after its pin, from the tile's views.
 
 
 Port budgets
