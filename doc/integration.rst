@@ -179,7 +179,7 @@ Spread of the tiles' ``clk`` pins            17.3 ps    15.2 ps
 
 The figures are the late arrivals in release 1.3's handed-off layout (the
 ECO on quadrant trial t6), from ``flow/report_clock.tcl`` with the flow's
-extraction (``make eco-reports``), in the release run of commit f3f373b. The
+extraction (``make eco-reports``), in sign-off run w1 at commit 347bf48. The
 tiles' ``clk`` pins are reached at 407.2 to 424.5 ps at SS and 275.4 to
 290.6 ps at FF, and each tile's registers 245.5 ps (SS) and 149.4 ps (FF)
 after its pin, from the tile's views.

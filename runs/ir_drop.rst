@@ -155,7 +155,7 @@ Virus window
 ------------
 
 From commit 347bf48 the tile's sign-off takes its power in the virus window, as the quadrant's does
-(run w1 and the release run of f3f373b, ``runs/virus_window_power.rst``). No layout changed. The
+(sign-off run w1, ``runs/virus_window_power.rst``). No layout changed. The
 tile draws 16.57 mW. Its worst drop is 3.21 mV (0.459%) on VDD at clock leaf buffer
 ``clkbuf_leaf_82`` at (104.3, 106.1) um, in the north band beside the keep-out's west edge, and
 3.06 mV (0.437%) on VSS at ``clkbuf_leaf_9`` at (55.7, 62.1) um (``runs/ecc_tile_VDD_ir.png``,

@@ -25,13 +25,14 @@ w1 (working)   ``make signoff SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record`` in the wo
                ``eco-views-model-compare`` were the listed misses, and the quadrant's and the
                ECO's sign-offs failed on the power goal alone (not yet listed then).
 release        ``make signoff SIGNOFF_JOBS=12`` on a fresh clone of f3f373b, empty home folder,
-               bare PATH (``runs/virus_window_signoff.txt``).
+               bare PATH: started after w1 and not finished when this record was written; its
+               result is not part of these figures.
 ============== ============================================================================
 
 Figures
 -------
 
-From w1; the release run's are the same (see below). Power is sign-off's, at TT, from the workload
+From w1. Power is sign-off's, at TT, from the workload
 run's activity in the virus window (1,674.4 ns).
 
 =============================================== ===================== =====================

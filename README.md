@@ -11,7 +11,21 @@ and keeps each tile's error counts and first failing address. The tile
 
 ![Routed tile, with the TSV keep-out at its northeast corner](runs/ecc_tile_route.png)
 
-**Status: release 1.3, commit 79b27db, open on one target.** Release 1.3 adds bit 2 (overflow) to
+**Status: release 1.3, not signed off: one goal missed.** From commit 347bf48 the tile's
+sign-off takes its power in the virus window of the workload run, as the quadrant's does and as the
+specification's Power section requires; before, it took the whole run. With no layout changed, the
+tile draws 16.57 mW in place of 13.91 mW, and every IR share still holds (tile 0.459%, quadrant
+1.637%, 2.516% combined at 1.2 times). The quadrant now draws 156.02 mW (release 1.2's layout) and
+156.04 mW (release 1.3's ECO), over release 1.1's goal of 135.82 mW, which was set against
+whole-run tile figures. That goal is not changed: it is listed in `tb/pending` with both figures,
+so the quadrant's and the ECO's sign-offs can at best be SIGNOFF OPEN (`runs/virus_window_power.rst`).
+These figures come from sign-off run w1, `make signoff --record` from an empty build folder at
+347bf48, whose records f3f373b commits: SIGNOFF PASS for the tile, and the quadrant's and the
+ECO's sign-offs failed on the power goal alone, which f3f373b lists. A release run on a fresh
+clone of f3f373b, which should show SIGNOFF OPEN with `record` compared, had not finished at this
+commit, so that result is open.
+
+Release 1.3 adds bit 2 (overflow) to
 each tile's `FIRST_FAIL_STATUS` as a late change to release 1.2's frozen quadrant: release 1.2's
 RTL, constraints, scripts and sign-off configurations are unchanged and still rebuild and sign off
 release 1.2, and the change is the patches in `eco/` (RTL, reference model, testbench) and a
@@ -19,7 +33,9 @@ scripted ECO on release 1.2's routed quadrant, checked first against committed s
 1.2's outputs (specification, "Release 1.3: the overflow bit as an ECO"; run record
 `runs/release_1_3.rst`). The ECO copies the cones of the eight changed and eight new registers
 (127 cells) into the routed database, removes 17 old gates, moves no start cell, and routes the
-changed nets incrementally. One `make signoff` run on a fresh clone of 79b27db (`runs/release_1_3_signoff.txt`, 105 minutes) passed 19 of its 21 steps, with the other two listed misses: it rebuilt release 1.2 byte for byte (its start check passed on all eight sums) and signed it off as before, SIGNOFF PASS for the tile (28 checks) and the quadrant (30), and then gave SIGNOFF PASS for the ECO (31 checks, `frozen` included), with every goal met and `record` compared at all three. The quadrant's hand-off views, written again from the
+changed nets incrementally. Release 1.3's own release run, on a fresh clone of 79b27db
+(`runs/release_1_3_signoff.txt`), rebuilt release 1.2 byte for byte and gave SIGNOFF PASS at all
+three with the tile's whole-run power. The quadrant's hand-off views, written again from the
 ECO's database, still miss release 1.2's limit of 0.5 ps of optimism, as release 1.2's do, and both
 misses stay listed in `tb/pending`. Every other target of releases 1.0 to 1.3 holds.
 
@@ -28,8 +44,10 @@ c6535c6 (`runs/release_1_1.rst`) and release 1.0 commit 82ec258 (`runs/release_1
 still builds from its own commit, and `make signoff` at release 1.3's commit rebuilds and signs off
 release 1.2 before the ECO.
 
-Every release 1.3 figure below comes from 79b27db's release run unless its row names another, and
-every release 1.2 figure from d05170a's release run. Later commits change only documents and
+Every power and IR figure below comes from run w1 at 347bf48, which rebuilt release 1.2 byte for
+byte and ran release 1.3's ECO on it with the tile's power in the virus window; every other
+release 1.2 figure comes from d05170a's release run and every other release 1.3 figure from
+79b27db's, which w1's timing and function figures equal. Later commits change only documents and
 records. For hand-off, read `doc/integration.rst`; the tools and which one runs each step are in
 `tools/README.rst`.
 
@@ -37,8 +55,8 @@ records. For hand-off, read `doc/integration.rst`; the tools and which one runs 
 
 | Target | Limit | Release 1.2 (d05170a) | Release 1.3 (79b27db) | Run |
 |---|---|---|---|---|
-| ECO sign-off, same limits, `frozen` included | 1.3: SIGNOFF PASS | - | SIGNOFF PASS, 31 checks, goals met, `record` compared | `make eco-signoff` |
-| Release 1.2's sign-off of both levels from the same checkout | 1.3: SIGNOFF PASS, figures within `record` | SIGNOFF PASS | SIGNOFF PASS at both levels (28 and 30 checks), figures equal d05170a's, `record` compared | `make signoff` |
+| ECO sign-off, same limits, `frozen` included | 1.3: SIGNOFF PASS | - | w1: `goals` fails on power alone (listed since), every other check passes; `record` written, not yet compared | `make eco-signoff` |
+| Release 1.2's sign-off of both levels from the same checkout | 1.3: SIGNOFF PASS, figures within `record` | w1: tile SIGNOFF PASS; quadrant's `goals` fails on power alone (listed since), every other check passes | as release 1.2's column; `record` written, not yet compared | `make signoff` |
 | Start of the ECO against release 1.2's sums | 1.3: equal, stop on any difference | - | 8 of 8 files equal; a changed DEF stops it | `make eco-start-check`, `eco-start-check-bad` |
 | Ports, pins, pin order, outline | 1.3: unchanged | - | unchanged (sign-off `frozen`; pin tables equal release 1.2's) | `frozen`, `make eco-pin-orders` |
 | Start cells moved | 1.3: 0, listed exceptions aside | - | 0 moved, 0 resized; 17 removed and 8 clock sinks added, listed | sign-off `frozen` |
@@ -51,19 +69,20 @@ records. For hand-off, read `doc/integration.rst`; the tools and which one runs 
 | Setup at SS, flat timing, `func` | 1.2: at least +15 ps | +26.8 ps | +26.8 ps | `make flat-timing` |
 | Allowances | 1.2: each derived from a figure of this release | 9 ps (8 + 1, from 0.1 ps), 26 ps (0 + 15 + 11 ps), 30 ps (5 + 24.8 ps; the release layout needs 28 ps) | unchanged (no constraint, derate, uncertainty or budget changes) | specification, Clocking; `make quadrant-grt-hold` |
 | Top hold buffers | 1.1: at most 8,000 | 7,265 (4,785 tree, 2,480 global route) | unchanged (the ECO adds none) | `make quadrant-census` |
-| Quadrant power under the virus workload | 1.1: below 135.83 mW | 134.70 mW | 134.72 mW | sign-off `power`, `goals` |
+| Quadrant power under the virus workload | 1.1: below 135.83 mW (goal 135.82) | 156.02 mW, missed (`tb/pending`; 134.70 mW with whole-run tiles) | 156.04 mW, missed (`tb/pending`; 134.72 mW with whole-run tiles) | sign-off `power`, `goals` |
+| Tile power under the virus workload | recorded | 16.57 mW in the virus window (13.91 mW over the whole run) | unchanged (tile not touched) | tile sign-off `power` |
 | Top's own power by class | recorded | hold buffers 1.17, clock tree 4.60, registers 10.97, other 6.69, total 23.42 mW | not remeasured | `make quadrant-power-classes` |
 | Top cells | recorded | 15,971 synthesized, 34,948 placed | 16,033 synthesized (patched), 35,058 placed (127 added, 17 removed) | `flow/report_cells.py` |
-| Clock latency, top's registers | recorded | 655.0 ps SS, 425.7 ps FF | not remeasured (8 sinks added on existing leaves) | `make quadrant-latency` |
+| Clock latency, top's registers | recorded | 655.0 ps SS, 425.7 ps FF | 655.0 ps SS, 425.7 ps FF (5,730 registers; w1) | `make quadrant-reports`, `eco-reports` |
 | Setup at SS, tile | slack at least 0 | +39.6 ps | unchanged (tile not touched) | tile sign-off `slack` |
 | Hold at SS and FF, tile | slack at least 0 | +27.2 ps SS, +9.3 ps FF | unchanged (tile not touched) | tile sign-off `slack` |
 | Setup at SS, quadrant | slack at least 0 | +28.1 ps | +28.6 ps | sign-off `slack` |
 | Hold at SS, quadrant | slack at least 0 | +41.5 ps | func +42.8 ps, shift +41.1 ps | sign-off `slack` |
 | Clock slew | at most 60 ps | 48.8 ps | 48.8 ps | sign-off `clocks` |
 | Tile utilization over core less keep-out | 51% to 53% | 52.4% | unchanged | `flow/check_plan.py` |
-| Static IR drop, tile | at most 0.5% | 0.412% VDD, 0.381% VSS | unchanged | sign-off `ir` |
-| Static IR drop, quadrant | at most 2.0% | 1.493% VDD, 1.283% VSS | 1.493% VDD, 1.283% VSS (unchanged) | sign-off `ir` |
-| Combined IR at 1.2 times the workload | at most 3% a rail | 2.286% VDD, 1.997% VSS | 2.286% VDD, 1.997% VSS | `make ir-combined` |
+| Static IR drop, tile | at most 0.5% | 0.459% VDD, 0.437% VSS | unchanged | sign-off `ir` |
+| Static IR drop, quadrant | at most 2.0% | 1.637% VDD, 1.523% VSS | 1.637% VDD, 1.523% VSS | sign-off `ir` |
+| Combined IR at 1.2 times the workload | at most 3% a rail | 2.515% VDD, 2.353% VSS | 2.516% VDD, 2.353% VSS | `make ir-combined` |
 | SLVT share | at most 25% a level | 1.8% tile, 1.3% quadrant | 1.8% tile (unchanged), 1.3% quadrant | `flow/report_cells.py` |
 | Tile and quadrant die | at most 19,550 and 188,000 um2 | unchanged | unchanged | sign-off `goals` |
 | Read latency, throughput, masked-write interval | 6 cycles, 281.6 Gb/s, 8 cycles | unchanged (testbench locked) | unchanged (patched testbench) | testbench |
@@ -76,7 +95,7 @@ Release 1.0's figures (82ec258) are in `runs/release_1_0.rst`, release 1.1's (c6
 Release 1.3's release run is excerpted in `runs/release_1_3_signoff.txt` and read in
 `runs/release_1_3.rst`, with tile 0's configuration fence before and after the ECO in
 `runs/eco1_csr0.png` and the ECO's IR maps in `runs/ecc_quadrant_eco1_VDD_ir.png` and
-`runs/ecc_quadrant_eco1_VSS_ir.png`. Release 1.2's excerpt (`runs/release_1_2_signoff.txt`) gives the figures this
+`runs/ecc_quadrant_eco1_VSS_ir.png` (redrawn with the tile's power in the virus window). Release 1.2's excerpt (`runs/release_1_2_signoff.txt`) gives the figures this
 table points to, and `runs/release_1_2_compare.txt` and `runs/release_1_2_compare_model.txt` the
 views' comparisons. The routed tile is drawn in `runs/ecc_tile_route.png`, and the
 routed quadrant in `runs/ecc_quadrant_route.png` and, around its middle channel, in
@@ -86,7 +105,8 @@ and `runs/ecc_quadrant_VSS_ir.png`, read in `runs/ir_drop.rst`. The run records 
 `runs/release_1_2.rst` (release 1.2: comparison on release 1.1's layouts, trials, allowances, the
 third attempt and both release runs), `runs/release_1_1.rst` (release 1.1: baseline, trials and
 release), `runs/quadrant_clock_trunk.rst`, `runs/quadrant_runs17_18.rst`,
-`runs/rtl_counter_change.rst`, `runs/release_1_0.rst`, `runs/closing_signoff.rst` and the table
+`runs/rtl_counter_change.rst`, `runs/release_1_0.rst`, `runs/closing_signoff.rst`,
+`runs/virus_window_power.rst` (the tile's power in the virus window) and the table
 `runs/runs.csv`.
 
 ## What is closed and what is open
@@ -105,6 +125,8 @@ Closed:
   from their banks' leaves and stitched into the top's segments, and the changed nets routed
   incrementally. The ECO's own sign-off, scan shift simulation, four-state reset check, flat timing,
   hand-off views with their checks, pin tables and IR maps run in `make signoff`.
+- Static IR drop with both levels' power taken in the virus window: tile 0.459%, quadrant 1.637%,
+  2.516% combined at 1.2 times, every share met on both quadrants (`runs/ir_drop.rst`).
 - The tile at the 52% outline and the quadrant's designed clock trunk, signed off in release 1.0.
 - Release 1.1's repair of the top's hold: the hold cells freed at both repairs around a repair
   that fixes hold alone, shift mode repaired at both, the PHY write outputs repaired as sign-off
@@ -134,6 +156,11 @@ Closed:
   views with their Liberty and constraint checks, each seen to fail on a bad input.
 
 Open:
+- The quadrant's power goal of release 1.1 (at most 135.82 mW): 156.02 mW for release 1.2's
+  quadrant and 156.04 mW for the ECO, with the tiles' power taken in the virus window (134.70 and
+  134.72 mW with the tiles over the whole run, as when the goal was set). The layout is unchanged;
+  the goal is listed in `tb/pending`, so the quadrant's and the ECO's sign-offs cannot pass and
+  the design is not signed off.
 - The quadrant's hand-off views miss release 1.2's limit of 0.5 ps of optimism on 268 of 76,854
   items (`tb/pending`): they read up to 1.2 ps better than flat timing (hold at FF on `scan_en`)
   and 0.5 ps better on the setup of much of the PHY read data. The cause is not traced, after three
@@ -151,6 +178,8 @@ Open:
 - The typical-corner views are written but not signed off.
 - The quadrant's hand-off views written again from release 1.3's ECO database miss the same limit
   (`tb/pending`, `eco-views-model-compare`; figure in `runs/release_1_3.rst`).
+- The fresh-clone release run of f3f373b, with `record` compared at all three sign-offs, had not
+  finished at this commit; the figures above are the working run w1's.
 - A clear and a report of one tile in the same cycle cannot be driven from the quadrant's ports,
   so the patched testbench tests them two cycles apart. Sign-off's mutant draws placed no mutant in
   the new logic; the hand-written mutants stand in for them.
@@ -179,7 +208,7 @@ by side (`tests/run_steps.sh`), and counts them:
 - the four-state reset check of both levels at RTL, shown failing on an RTL
   copy with one valid register left out of reset.
 
-On a fresh clone of 79b27db with an empty home folder, `.ci/run` passed 11 of 11 steps in 9 minutes.
+On a fresh clone of e999428 with an empty home folder, `.ci/run` passed 11 of 11 steps in 16 minutes (with a release run beside it); later commits change only documents and records.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
 sign-off command on the tile and then on the quadrant (the tile's views are
