@@ -25,8 +25,10 @@ w1 (working)   ``make signoff SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record`` in the wo
                ``eco-views-model-compare`` were the listed misses, and the quadrant's and the
                ECO's sign-offs failed on the power goal alone (not yet listed then).
 release        ``make signoff SIGNOFF_JOBS=12`` on a fresh clone of f3f373b, empty home folder,
-               bare PATH: started after w1 and not finished when this record was written; its
-               result is not part of these figures.
+               bare PATH, 196 minutes (``runs/virus_window_signoff.txt``): 19 of 21 steps pass,
+               two listed view misses; tile SIGNOFF PASS, quadrant and ECO SIGNOFF OPEN on
+               the power goal alone, ``record`` compared at all three; power, IR and
+               combined figures equal w1's.
 ============== ============================================================================
 
 Figures

@@ -21,9 +21,11 @@ whole-run tile figures. That goal is not changed: it is listed in `tb/pending` w
 so the quadrant's and the ECO's sign-offs can at best be SIGNOFF OPEN (`runs/virus_window_power.rst`).
 These figures come from sign-off run w1, `make signoff --record` from an empty build folder at
 347bf48, whose records f3f373b commits: SIGNOFF PASS for the tile, and the quadrant's and the
-ECO's sign-offs failed on the power goal alone, which f3f373b lists. A release run on a fresh
-clone of f3f373b, which should show SIGNOFF OPEN with `record` compared, had not finished at this
-commit, so that result is open.
+ECO's sign-offs failed on the power goal alone, which f3f373b lists. The release run on a fresh
+clone of f3f373b (196 minutes, `runs/virus_window_signoff.txt`) passed 19 of 21 steps with the two
+listed view misses: SIGNOFF PASS for the tile (28 checks), SIGNOFF OPEN for the quadrant (29
+passed, `goals` open on power) and the ECO (30 passed, `goals` open on power), `record` compared at
+all three, and `make ir-combined` passed on both quadrants.
 
 Release 1.3 adds bit 2 (overflow) to
 each tile's `FIRST_FAIL_STATUS` as a late change to release 1.2's frozen quadrant: release 1.2's
@@ -55,8 +57,8 @@ records. For hand-off, read `doc/integration.rst`; the tools and which one runs 
 
 | Target | Limit | Release 1.2 (d05170a) | Release 1.3 (79b27db) | Run |
 |---|---|---|---|---|
-| ECO sign-off, same limits, `frozen` included | 1.3: SIGNOFF PASS | - | w1: `goals` fails on power alone (listed since), every other check passes; `record` written, not yet compared | `make eco-signoff` |
-| Release 1.2's sign-off of both levels from the same checkout | 1.3: SIGNOFF PASS, figures within `record` | w1: tile SIGNOFF PASS; quadrant's `goals` fails on power alone (listed since), every other check passes | as release 1.2's column; `record` written, not yet compared | `make signoff` |
+| ECO sign-off, same limits, `frozen` included | 1.3: SIGNOFF PASS | - | SIGNOFF OPEN (f3f373b): 30 checks pass, `goals` open on power alone (listed), `record` compared | `make eco-signoff` |
+| Release 1.2's sign-off of both levels from the same checkout | 1.3: SIGNOFF PASS, figures within `record` | f3f373b: tile SIGNOFF PASS (28 checks); quadrant SIGNOFF OPEN, 29 pass, `goals` open on power alone (listed) | as release 1.2's column, `record` compared at both levels | `make signoff` |
 | Start of the ECO against release 1.2's sums | 1.3: equal, stop on any difference | - | 8 of 8 files equal; a changed DEF stops it | `make eco-start-check`, `eco-start-check-bad` |
 | Ports, pins, pin order, outline | 1.3: unchanged | - | unchanged (sign-off `frozen`; pin tables equal release 1.2's) | `frozen`, `make eco-pin-orders` |
 | Start cells moved | 1.3: 0, listed exceptions aside | - | 0 moved, 0 resized; 17 removed and 8 clock sinks added, listed | sign-off `frozen` |
@@ -178,8 +180,6 @@ Open:
 - The typical-corner views are written but not signed off.
 - The quadrant's hand-off views written again from release 1.3's ECO database miss the same limit
   (`tb/pending`, `eco-views-model-compare`; figure in `runs/release_1_3.rst`).
-- The fresh-clone release run of f3f373b, with `record` compared at all three sign-offs, had not
-  finished at this commit; the figures above are the working run w1's.
 - A clear and a report of one tile in the same cycle cannot be driven from the quadrant's ports,
   so the patched testbench tests them two cycles apart. Sign-off's mutant draws placed no mutant in
   the new logic; the hand-written mutants stand in for them.
