@@ -156,7 +156,7 @@ placed and fixed by the flow and routed on M6 and M7. Each tap drives three load
 
 Each bank's tree is delayed by buffers at its head until its registers' mean
 arrival meets the tile's registers, that is the arrival at the tile's ``clk``
-pin plus the tile's own insertion delay (about 225 ps at SS). The top's port
+pin plus the tile's own insertion delay (245.5 ps at SS). The top's port
 registers and the tiles' registers therefore see ``mclk`` at about the same
 time. The lock-up latches are not delayed, since each passes a chain's bit from
 one tile to the next in half a cycle. Shift mode uses the same tree below the

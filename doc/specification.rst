@@ -650,7 +650,7 @@ registers and the reset copies. The tree builder builds only the trees below
 the bank and latch roots. Each bank's tree then gets delay buffers at its
 head (``flow/clock_balance.tcl``) until its registers' mean arrival meets the
 tile's registers at SS, which are the arrival at the tile's ``clk`` pin plus
-the tile's own insertion delay from its timing view (about 225 ps at SS). The
+the tile's own insertion delay from its timing view (245.5 ps at SS). The
 offset between the two was chosen from flat timing on the host inputs: with
 the banks 11 ps later, setup at SS fell by 12.7 ps and hold at FF by
 3.3 ps, since the top's hold repair pads to its own margin against the
