@@ -39,7 +39,7 @@ ci:
 	    "tile-place=$(MAKE) tile-place tile-place-def tile-place-report" \
 	    "tile-place-gate=$(MAKE) tile-place-gate tile-place-gate-bad" \
 	    "check-plan=$(MAKE) check-plan" \
-	    "script-checks=$(MAKE) quadrant-bumps-bad ir-combined-bad pin-orders-bad prerequisites-bad grt-hold-bad" \
+	    "script-checks=$(MAKE) quadrant-bumps-bad ir-combined-bad pin-orders-bad prerequisites-bad grt-hold-bad ir-map-check" \
 	    "tile-equiv=$(MAKE) tile-equiv tile-equiv-bad" \
 	    "tile-early=$(MAKE) tile-early" \
 	    "quadrant-early=$(MAKE) quadrant-early-synth"
@@ -274,6 +274,31 @@ prerequisites-bad:
 	@echo "prerequisites: the bad case failed and named both items"
 
 .PHONY: prerequisites prerequisites-bad
+
+# Draw the IR maps of a small case with the plain Python that make signoff runs, then show that
+# a voltage file with an unreadable line fails
+ir-map-check:
+	rm -rf $(SCRIPT_CHECKS)/ir_map && mkdir -p $(SCRIPT_CHECKS)/ir_map
+	@echo "ir_map: the maps of a small case must be drawn, with its worst drop of each rail"
+	python3 -B flow/ir_map.py --ir tests/cases/report_ir/good --def tests/cases/report_cells/slvt_heavy.def \
+	    --name good --out $(SCRIPT_CHECKS)/ir_map | tee $(SCRIPT_CHECKS)/ir_map/good.txt; \
+	    test $${PIPESTATUS[0]} -eq 0 || { echo "ir_map: FAIL the small case was not drawn"; exit 1; }
+	grep -q "^ir_map: VDD worst drop 3.79 mV (0.54% of 0.7 V) at (9.18, 6.48) um over 6 terminals" \
+	    $(SCRIPT_CHECKS)/ir_map/good.txt
+	grep -q "^ir_map: VSS worst drop 2.64 mV (0.38% of 0.7 V) at (1.08, 11.61) um over 6 terminals" \
+	    $(SCRIPT_CHECKS)/ir_map/good.txt
+	for rail in VDD VSS; do \
+	    grep -q '<image .*href="data:image/png;base64,' $(SCRIPT_CHECKS)/ir_map/good_$${rail}_ir.svg \
+	        || { echo "ir_map: FAIL no map image in good_$${rail}_ir.svg"; exit 1; }; \
+	done
+	@echo "ir_map: a voltage file with an unreadable line must fail"
+	python3 -B flow/ir_map.py --ir tests/cases/report_ir/ir --def tests/cases/report_cells/slvt_heavy.def \
+	    --name bad --out $(SCRIPT_CHECKS)/ir_map/bad > $(SCRIPT_CHECKS)/ir_map/bad.txt 2>&1; \
+	    test $$? -eq 1 || { cat $(SCRIPT_CHECKS)/ir_map/bad.txt; echo "ir_map: FAIL the bad case passed"; exit 1; }
+	grep "VDD.voltage.csv line 6: cannot read" $(SCRIPT_CHECKS)/ir_map/bad.txt
+	@echo "ir_map: the small case was drawn and the bad case failed"
+
+.PHONY: ir-map-check
 
 # Rebuild both levels to GDS from a clean checkout, sign them off and run the project's own checks
 # The tile's sign-off must pass before the quadrant's, whose levels check reads it. The
