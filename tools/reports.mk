@@ -1,7 +1,6 @@
 # Layout reports beyond sign-off
 
 PNR ?= /usr/local/bin/laypnr
-IR_PYTHON ?= /usr/bin/python3
 REPORTS ?= build/reports
 REPORT_THREADS ?= 4
 IR_MAP_DIR ?= $(REPORTS)
@@ -58,7 +57,7 @@ endef
 define ir_report
 @echo "reports: $(1) IR maps from $(3)"
 $(call report_inputs,$(2) $(3)/VDD.voltage.csv $(3)/VSS.voltage.csv)
-$(IR_PYTHON) flow/ir_map.py --ir $(3) --def $(2) --name $(1) --out $(IR_MAP_DIR)
+python3 -B flow/ir_map.py --ir $(3) --def $(2) --name $(1) --out $(IR_MAP_DIR)
 endef
 
 tile-reports:
@@ -161,7 +160,7 @@ reports-bad:
 	    $(PNR) -no_splash -threads $(REPORT_THREADS) -exit flow/report_clock.tcl > $(REPORTS)/bad/clock.txt 2>&1
 	grep "no register clock pin" $(REPORTS)/bad/clock.txt
 	@echo "reports: IR map of a voltage file with an unreadable line must fail"
-	! $(IR_PYTHON) flow/ir_map.py --ir tests/cases/report_ir/ir --def tests/cases/report_cells/slvt_heavy.def \
+	! python3 -B flow/ir_map.py --ir tests/cases/report_ir/ir --def tests/cases/report_cells/slvt_heavy.def \
 	    --name bad --out $(REPORTS)/bad > $(REPORTS)/bad/ir.txt 2>&1
 	grep "VDD.voltage.csv line 6: cannot read" $(REPORTS)/bad/ir.txt
 	@echo "reports: hold census over its limit of hold buffers must fail"
