@@ -97,8 +97,10 @@ eco-nets: $(ECO_RESULTS)/6_final.gds
 	    --touched $(ECO_WORK)/layout/nets.txt --out $(ECO_WORK)/layout/rerouted.tsv
 
 # Draw tile 0's configuration fence before and after the ECO, new and removed cells marked
+# This picture needs a Python with matplotlib; make signoff does not draw it.
+PICTURE_PYTHON ?= /usr/bin/python3
 eco-pictures: $(ECO_RESULTS)/6_final.gds
-	$(IR_PYTHON) flow/eco_picture.py $(WORK_ecc_quadrant)/ecc_quadrant_final.def $(ECO_RESULTS)/6_final.def \
+	$(PICTURE_PYTHON) flow/eco_picture.py $(WORK_ecc_quadrant)/ecc_quadrant_final.def $(ECO_RESULTS)/6_final.def \
 	    --lef $(addprefix $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_,R_1x_220121a.lef L_1x_220121a.lef SL_1x_220121a.lef) \
 	    --area 72 1.08 118 5.4 --out runs/eco1_csr0.png
 
@@ -250,26 +252,27 @@ quadrant-early-synth: $(QUADRANT_SYNTH)/ecc_quadrant.v
 
 # Check the tools, the flow and the Python modules that make signoff needs
 PREREQUISITE_WORK ?= build/prereq_work
-PREREQUISITES = $(addprefix --command ,signoff $(TOOL_COMMANDS) $(OPENROAD) verilator python3) \
+PREREQUISITE_PYTHON ?= python3
+PREREQUISITES = $(addprefix --command ,signoff $(TOOL_COMMANDS) $(OPENROAD) verilator $(PREREQUISITE_PYTHON)) \
     --path $(FLOW_HOME)/Makefile --path $(FLOW_HOME)/platforms/asap7 \
-    --module python3 yaml --module $(IR_PYTHON) matplotlib
+    --module $(PREREQUISITE_PYTHON) yaml
 
 prerequisites:
 	tests/check_prerequisites.sh $(PREREQUISITES)
 
-# Show that a Python without matplotlib and a missing layout command are both named
+# Show that a Python without PyYAML and a missing layout command are both named
 prerequisites-bad:
 	rm -rf $(PREREQUISITE_WORK) && mkdir -p $(PREREQUISITE_WORK)
-	printf '#!/bin/sh\ncase "$$*" in *matplotlib*) exit 1 ;; esac\nexec python3 "$$@"\n' > $(PREREQUISITE_WORK)/python
+	printf '#!/bin/sh\ncase "$$*" in *yaml*) exit 1 ;; esac\nexec python3 "$$@"\n' > $(PREREQUISITE_WORK)/python
 	chmod +x $(PREREQUISITE_WORK)/python
-	@echo "prerequisites: a Python without matplotlib and a missing layout command must fail"
-	$(MAKE) --no-print-directory prerequisites IR_PYTHON=$(PREREQUISITE_WORK)/python \
+	@echo "prerequisites: a Python without PyYAML and a missing layout command must fail"
+	$(MAKE) --no-print-directory prerequisites PREREQUISITE_PYTHON=$(PREREQUISITE_WORK)/python \
 	    PNR=$(PREREQUISITE_WORK)/missing_layout_command 2>&1 | tee $(PREREQUISITE_WORK)/check.txt; \
 	    test $${PIPESTATUS[0]} -ne 0 || { echo "prerequisites: FAIL the missing items passed"; exit 1; }
-	grep -q "^prerequisites: MISSING python module matplotlib in $(PREREQUISITE_WORK)/python$$" \
+	grep -q "^prerequisites: MISSING python module yaml in $(PREREQUISITE_WORK)/python$$" \
 	    $(PREREQUISITE_WORK)/check.txt
 	grep -q "^prerequisites: MISSING command $(PREREQUISITE_WORK)/missing_layout_command$$" $(PREREQUISITE_WORK)/check.txt
-	grep -q "^prerequisites: FAIL .*command $(PREREQUISITE_WORK)/missing_layout_command.*python module matplotlib" \
+	grep -q "^prerequisites: FAIL .*command $(PREREQUISITE_WORK)/missing_layout_command.*python module yaml" \
 	    $(PREREQUISITE_WORK)/check.txt
 	@echo "prerequisites: the bad case failed and named both items"
 

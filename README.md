@@ -241,8 +241,9 @@ the project's sign-off (only its SIGNOFF PASS counts as signed off); the
 synthesis, layout, simulation and equivalence tools that `tools/README.rst`
 names with their versions and steps; OpenROAD-flow-scripts in `$FLOW_HOME`
 with its ASAP7 platform; OpenROAD for pictures; Verilator; Python 3 with
-PyYAML, and Debian's `python3-matplotlib` for the IR maps; and, for
-`make model`, rumur.
+PyYAML (the IR maps are drawn with Python's standard library); and, outside `make signoff`,
+rumur for `make model` and Debian's `python3-matplotlib` for the ECO's fence picture
+(`make eco-pictures`).
 
 ## Repository
 
