@@ -9,7 +9,9 @@ tile and 2.0% for the quadrant (specification, Power).
 
 The current figures are in the last section, Virus window: both levels take their power from the
 ``+test=workload`` run between ``virus_start_ns`` and ``virus_end_ns``, and the committed maps are
-those. In every earlier section the top's power was taken in that window but the tile's over the
+those, drawn as SVG by ``flow/ir_map.py`` at c7809d1 from the release run of 930b305, whose drops
+equal w1's (``runs/plain_python_release.rst``). Each map file in ``runs/`` holds only its latest
+drawing, so an earlier section that names one names the file, not that run's picture. In every earlier section the top's power was taken in that window but the tile's over the
 whole workload run (fill, full-rate stretch, virus and masked-write stretch), at 13.84 to 13.91 mW
 against 16.57 mW in the window, so those tile drops, the tiles' current in the quadrant's figures
 and the combined sums are not figures of the virus. The earlier sections read tile run 16 and
@@ -22,8 +24,8 @@ Tile
 
 The tile's grid is M1 and M2 rails with M5 and M6 straps, fed over its M6 pins, each held at the
 supply. At 13.84 mW the worst drop is 2.65 mV (0.379%) on VDD and 2.80 mV (0.400%) on VSS, both
-at the same clock leaf buffer at (43.0, 104.5) um in the north band (``runs/ecc_tile_VDD_ir.png``,
-``runs/ecc_tile_VSS_ir.png``). At the smaller outline the tile draws 1% more power in 4.6% less
+at the same clock leaf buffer at (43.0, 104.5) um in the north band (``runs/ecc_tile_VDD_ir.svg``,
+``runs/ecc_tile_VSS_ir.svg``). At the smaller outline the tile draws 1% more power in 4.6% less
 area than run 15 (0.38% and 0.37% then).
 
 ========================================== ============== ============== ============
@@ -54,7 +56,7 @@ straps, and M8 and M9 meshes fed at the 88 bumps of run 16 (eight of the 96 posi
 45 um array fall on keep-outs and carry none). Each tile draws its own sign-off power, 13.84 mW, at
 a single node at its centre. At 136 mW in all the worst drop is 10.75 mV (1.54%) on VDD, at the
 trunk's tap above tile 6, and 8.95 mV (1.28%) on VSS, at tile 1's centre node
-(``runs/ecc_quadrant_VDD_ir.png``, ``runs/ecc_quadrant_VSS_ir.png``). Run 17 had 10.76 mV at the
+(``runs/ecc_quadrant_VDD_ir.svg``, ``runs/ecc_quadrant_VSS_ir.svg``). Run 17 had 10.76 mV at the
 tap above tile 1, run 16 1.64% and 1.28%, run 15 1.36% and 1.26%.
 
 ========================================== ============== ==============
@@ -105,7 +107,7 @@ The release run of release 1.1, ``make signoff`` on a fresh clone of commit c653
 tile unchanged and the quadrant of run g2, with 3,545 fewer hold buffers and 134.62 mW against
 135.83 mW. The worst VDD drop is 10.84 mV (1.549%) at the tap above tile 1, 0.1 mV more than
 release 1.0's worst tap, and the worst VSS drop 8.94 mV (1.277%) at tile 1's centre node
-(``runs/ecc_quadrant_VDD_ir.png``, ``runs/ecc_quadrant_VSS_ir.png``). The trunk's cells, which
+(``runs/ecc_quadrant_VDD_ir.svg``, ``runs/ecc_quadrant_VSS_ir.svg``). The trunk's cells, which
 set the VDD figure, did not move. The regional figures, and where the hold buffers stand
 against the drop, were not taken again.
 
@@ -121,7 +123,7 @@ and quadrant q2. The tile's worst VDD drop rose to 3.18 mV (0.455%) at a clock l
 VSS drop is 2.64 mV (0.377%). The quadrant's worst VDD drop is 12.3 mV (1.759%) at a leaf buffer of
 tile 1's bank tree, 1.5 mV more than release 1.1's worst tap, and its worst VSS drop 8.87 mV
 (1.267%) at tile 1's centre node, at 133.48 mW against 134.62 mW
-(``runs/ecc_quadrant_VDD_ir.png``, ``runs/ecc_quadrant_VSS_ir.png``). Why the worst VDD point moved
+(``runs/ecc_quadrant_VDD_ir.svg``, ``runs/ecc_quadrant_VSS_ir.svg``). Why the worst VDD point moved
 from the tap to the bank leaf was not traced.
 
 ===== ========= ============ ========== ============ =========== =======
@@ -148,7 +150,7 @@ VSS   0.381%    1.283%       1.664%     1.997%       3%          1.003%
 Release 1.3's ECO (release run of 79b27db) changed 127 cells in the top's configuration fences, and
 its sign-off read the same worst drops as release 1.2's, 10.5 mV (1.493%) on VDD at the same leaf
 buffer of tile 5's bank tree and 8.98 mV (1.283%) on VSS at tile 1's centre node, at 134.72 mW. The
-maps are ``runs/ecc_quadrant_eco1_VDD_ir.png`` and ``runs/ecc_quadrant_eco1_VSS_ir.png``, and the
+maps are ``runs/ecc_quadrant_eco1_VDD_ir.svg`` and ``runs/ecc_quadrant_eco1_VSS_ir.svg``, and the
 combined figures are those of release 1.2.
 
 Virus window
@@ -158,12 +160,12 @@ From commit 347bf48 the tile's sign-off takes its power in the virus window, as 
 (sign-off run w1, ``runs/virus_window_power.rst``). No layout changed. The
 tile draws 16.57 mW. Its worst drop is 3.21 mV (0.459%) on VDD at clock leaf buffer
 ``clkbuf_leaf_82`` at (104.3, 106.1) um, in the north band beside the keep-out's west edge, and
-3.06 mV (0.437%) on VSS at ``clkbuf_leaf_9`` at (55.7, 62.1) um (``runs/ecc_tile_VDD_ir.png``,
-``runs/ecc_tile_VSS_ir.png``). Release 1.2's quadrant and release 1.3's ECO draw 156.02 and
+3.06 mV (0.437%) on VSS at ``clkbuf_leaf_9`` at (55.7, 62.1) um (``runs/ecc_tile_VDD_ir.svg``,
+``runs/ecc_tile_VSS_ir.svg``). Release 1.2's quadrant and release 1.3's ECO draw 156.02 and
 156.04 mW. Both read 11.5 mV (1.637%) on VDD at tile 3's centre node, (622.2, 64.6) um, and
-10.7 mV (1.523%) on VSS at tile 1's centre node (``runs/ecc_quadrant_VDD_ir.png``,
-``runs/ecc_quadrant_VSS_ir.png``, ``runs/ecc_quadrant_eco1_VDD_ir.png``,
-``runs/ecc_quadrant_eco1_VSS_ir.png``). With the tiles' current 19% higher and the top's
+10.7 mV (1.523%) on VSS at tile 1's centre node (``runs/ecc_quadrant_VDD_ir.svg``,
+``runs/ecc_quadrant_VSS_ir.svg``, ``runs/ecc_quadrant_eco1_VDD_ir.svg``,
+``runs/ecc_quadrant_eco1_VSS_ir.svg``). With the tiles' current 19% higher and the top's
 unchanged, the worst VDD point moved from a bank leaf to a tile's centre node, where the whole
 tile's current is drawn at one node. The regional figures were not taken again.
 

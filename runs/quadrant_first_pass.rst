@@ -159,7 +159,7 @@ place (``--only power,ir,levels``, 14 minutes), and all three passed. The virus 
 135.7 mW, each tile counted at the 13.7 mW of its own run, and the drop fed at the 87 bumps is
 1.34% on VDD and 1.25% on VSS against the quadrant's 2.0%. The worst points lie at the tiles'
 supply terminals, 9.39 mV on VDD in tile 0 and 8.77 mV on VSS in tile 4; the maps are
-``runs/ecc_quadrant_VDD_ir.png`` and ``runs/ecc_quadrant_VSS_ir.png``.
+``runs/ecc_quadrant_VDD_ir.svg`` and ``runs/ecc_quadrant_VSS_ir.svg``.
 
 The four timing audits were run again with a patience of 6 (``--only
 sdc,exceptions,clocks,constrained``, 66 minutes) and all four passed (sdc 21 of 21, exceptions 3 of

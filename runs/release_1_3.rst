@@ -192,8 +192,8 @@ four-state reset check passed at RTL, on the patched synthesized netlist and on 
 the twelve hand-written mutants were caught, and the hand-off views written again from the ECO's
 database passed ``views-check``, ``views-sdc-check`` and their bad cases. The pin tables equal
 release 1.2's (their header lines aside; the first comparison, with the header line, failed on
-it). The ECO's IR maps are ``runs/ecc_quadrant_eco1_VDD_ir.png`` and
-``runs/ecc_quadrant_eco1_VSS_ir.png``.
+it). The ECO's IR maps are ``runs/ecc_quadrant_eco1_VDD_ir.svg`` and
+``runs/ecc_quadrant_eco1_VSS_ir.svg``.
 
 What failed or went unchecked
 -----------------------------

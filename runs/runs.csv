@@ -83,3 +83,4 @@ eco1_e1,2026-12-22,be889c7,ecc_quadrant,eco,0,0,5.7,,0,4368.4,35058,,1.3,working
 release_1_3,2026-12-22,79b27db,ecc_quadrant,eco signoff,0,0,5.7,,0,4368.4,35058,,1.3,release run: make signoff on a fresh clone in 105 min; release 1.2 rebuilt byte for byte and SIGNOFF PASS at both levels; ECO SIGNOFF PASS 31 checks with frozen; record compared; flat setup +26.8 ps hold +8.8/+8.0 ps; hand-off views 269 of 76854 items over (listed)
 virus_window_w1,2026-12-23,347bf48,ecc_quadrant,signoff,0,0,5.4,,0,4356.6,34948,,1.3,working tree from an empty build folder: make signoff --record with the tile's power in the virus window; DEFs equal release 1.2's sums; tile SIGNOFF PASS 16.57 mW IR 0.459/0.437%; quadrant 156.02 mW IR 1.637/1.523%; ECO 156.04 mW; combined 2.516/2.353%; quadrant and ECO fail on the power goal alone (listed in f3f373b)
 virus_window_release,2026-12-23,f3f373b,ecc_quadrant,signoff,0,0,5.4,,0,4356.6,34948,,1.3,release run: make signoff on a fresh clone in 196 min; tile SIGNOFF PASS; quadrant and ECO SIGNOFF OPEN on the listed power goal alone (156.02/156.04 mW); record compared at all three; ir-combined 2.515/2.353% and 2.516/2.353%
+plain_python_release,2026-12-24,930b305,ecc_quadrant,signoff,0,0,5.4,,0,4356.6,34948,,1.3,release run: make signoff on a fresh clone in 120 min on a machine without matplotlib; prerequisites 11 of 11; tile SIGNOFF PASS; quadrant and ECO SIGNOFF OPEN on the listed power goal alone (156.02/156.04 mW); record compared at all three; ir-combined 2.515/2.353% and 2.516/2.353%; IR maps drawn as SVG

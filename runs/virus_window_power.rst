@@ -78,5 +78,6 @@ Against the targets
   with both figures; the goal is not changed. The quadrant's and the ECO's sign-offs are therefore
   SIGNOFF OPEN, not PASS.
 
-The IR maps in ``runs/`` (``ecc_tile_*_ir.png``, ``ecc_quadrant_*_ir.png``,
-``ecc_quadrant_eco1_*_ir.png``) are redrawn from w1 by ``flow/ir_map.py``.
+The IR maps in ``runs/`` (``ecc_tile_*_ir.svg``, ``ecc_quadrant_*_ir.svg``,
+``ecc_quadrant_eco1_*_ir.svg``) were first redrawn from w1 as PNG; they are now SVG, drawn from the
+release run of 930b305, whose drops equal w1's (``runs/plain_python_release.rst``).

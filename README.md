@@ -27,6 +27,15 @@ listed view misses: SIGNOFF PASS for the tile (28 checks), SIGNOFF OPEN for the 
 passed, `goals` open on power) and the ECO (30 passed, `goals` open on power), `record` compared at
 all three, and `make ir-combined` passed on both quadrants.
 
+From commit 930b305 `make signoff` needs no plotting package. Its prerequisite check asked for
+matplotlib, which only the IR maps imported, and so stopped the run before its first step on a
+machine without it; the maps are now SVG files drawn with Python's standard library
+(`flow/ir_map.py`). The release run on a fresh clone of 930b305, on a machine whose Python has no
+matplotlib (120 minutes, `runs/plain_python_signoff.txt`, read in `runs/plain_python_release.rst`),
+found all 11 prerequisites and passed 19 of 21 steps with the two listed view misses, with the
+verdicts and figures of the release run of f3f373b: SIGNOFF PASS for the tile, SIGNOFF OPEN for
+the quadrant and the ECO on the listed power goal alone, `record` compared at all three.
+
 Release 1.3 adds bit 2 (overflow) to
 each tile's `FIRST_FAIL_STATUS` as a late change to release 1.2's frozen quadrant: release 1.2's
 RTL, constraints, scripts and sign-off configurations are unchanged and still rebuild and sign off
@@ -49,9 +58,10 @@ release 1.2 before the ECO.
 Every power and IR figure below comes from run w1 at 347bf48, which rebuilt release 1.2 byte for
 byte and ran release 1.3's ECO on it with the tile's power in the virus window; every other
 release 1.2 figure comes from d05170a's release run and every other release 1.3 figure from
-79b27db's, which w1's timing and function figures equal. Later commits change only documents and
-records. For hand-off, read `doc/integration.rst`; the tools and which one runs each step are in
-`tools/README.rst`.
+79b27db's, which w1's timing and function figures equal. Of the later commits, 577eb29 to c7809d1
+change how the IR maps are drawn and what the prerequisite check asks for, and the release run of
+930b305 gave w1's figures again; the rest change only documents and records. For hand-off, read
+`doc/integration.rst`; the tools and which one runs each step are in `tools/README.rst`.
 
 ## Targets and results
 
@@ -96,19 +106,20 @@ Release 1.0's figures (82ec258) are in `runs/release_1_0.rst`, release 1.1's (c6
 
 Release 1.3's release run is excerpted in `runs/release_1_3_signoff.txt` and read in
 `runs/release_1_3.rst`, with tile 0's configuration fence before and after the ECO in
-`runs/eco1_csr0.png` and the ECO's IR maps in `runs/ecc_quadrant_eco1_VDD_ir.png` and
-`runs/ecc_quadrant_eco1_VSS_ir.png` (redrawn with the tile's power in the virus window). Release 1.2's excerpt (`runs/release_1_2_signoff.txt`) gives the figures this
+`runs/eco1_csr0.png` and the ECO's IR maps in `runs/ecc_quadrant_eco1_VDD_ir.svg` and
+`runs/ecc_quadrant_eco1_VSS_ir.svg` (redrawn with the tile's power in the virus window). Release 1.2's excerpt (`runs/release_1_2_signoff.txt`) gives the figures this
 table points to, and `runs/release_1_2_compare.txt` and `runs/release_1_2_compare_model.txt` the
 views' comparisons. The routed tile is drawn in `runs/ecc_tile_route.png`, and the
 routed quadrant in `runs/ecc_quadrant_route.png` and, around its middle channel, in
 `runs/ecc_quadrant_route_middle.png`. The IR maps of both levels are
-`runs/ecc_tile_VDD_ir.png`, `runs/ecc_tile_VSS_ir.png`, `runs/ecc_quadrant_VDD_ir.png`
-and `runs/ecc_quadrant_VSS_ir.png`, read in `runs/ir_drop.rst`. The run records are
+`runs/ecc_tile_VDD_ir.svg`, `runs/ecc_tile_VSS_ir.svg`, `runs/ecc_quadrant_VDD_ir.svg`
+and `runs/ecc_quadrant_VSS_ir.svg`, read in `runs/ir_drop.rst`. The run records are
 `runs/release_1_2.rst` (release 1.2: comparison on release 1.1's layouts, trials, allowances, the
 third attempt and both release runs), `runs/release_1_1.rst` (release 1.1: baseline, trials and
 release), `runs/quadrant_clock_trunk.rst`, `runs/quadrant_runs17_18.rst`,
 `runs/rtl_counter_change.rst`, `runs/release_1_0.rst`, `runs/closing_signoff.rst`,
-`runs/virus_window_power.rst` (the tile's power in the virus window) and the table
+`runs/virus_window_power.rst` (the tile's power in the virus window),
+`runs/plain_python_release.rst` (the release run without a plotting package) and the table
 `runs/runs.csv`.
 
 ## What is closed and what is open
@@ -156,6 +167,8 @@ Closed:
   and clock power, IR maps, combined IR, bump feed points, pin orders, the hold census with its
   count, the repair's hold allowance, the prerequisite check of `make signoff`, and the hand-off
   views with their Liberty and constraint checks, each seen to fail on a bad input.
+- `make signoff` on a machine without a plotting package: nothing it runs imports one, and the
+  release run of 930b305 passed on such a machine (`runs/plain_python_release.rst`).
 
 Open:
 - The quadrant's power goal of release 1.1 (at most 135.82 mW): 156.02 mW for release 1.2's
@@ -183,6 +196,10 @@ Open:
 - A clear and a report of one tile in the same cycle cannot be driven from the quadrant's ports,
   so the patched testbench tests them two cycles apart. Sign-off's mutant draws placed no mutant in
   the new logic; the hand-written mutants stand in for them.
+- The ECO's fence picture (`make eco-pictures`, outside `make signoff`) still imports matplotlib,
+  and was not drawn again on a machine without it.
+- The tile's sign-off listed 3 items in `power` and 19 in `record` in the release run of 930b305,
+  where that of f3f373b gave 4 and 20, with the same 17 figures compared; not traced.
 
 ## Building and checking
 
@@ -200,7 +217,8 @@ by side (`tests/run_steps.sh`), and counts them:
 - the floorplan and scan check on the placed tile (`flow/check_plan.py`),
   shown failing on a bad DEF and on a tile below the utilization band;
 - the bad cases of the bump feed-point comparison, the combined IR drop, the
-  pin-order tables and the prerequisite check;
+  pin-order tables and the prerequisite check, and the IR map script on a small case
+  with known worst drops and on a voltage file with an unreadable line;
 - the equivalence proof of the placed tile against its RTL, shown failing on
   a netlist with one gate changed;
 - the sign-off command's early run on the placed tile and on the quadrant's
