@@ -4,26 +4,22 @@ Release run without a plotting package
 Why
 ---
 
-``make signoff`` checks its prerequisites before its first step. Up to commit 920f490 that check
-asked for matplotlib in ``/usr/bin/python3``, which only the IR maps of the ``reports`` and
-``eco-views`` steps imported. On a machine whose Python lacks it, ``make signoff`` stopped at
-the check with exit 2 and made none of the three sign-offs that ``runs/signoff.csv`` records.
+This run shows that ``make signoff`` runs from a clean checkout on a machine whose Python has no
+plotting package, and that it gives the same verdicts and figures as before.
 
-What changed
-------------
+What the run tests
+------------------
 
 * 577eb29: ``flow/ir_map.py`` draws each rail's map as SVG with Python's standard library
-  alone: the binned drops as an embedded PNG, the die outline, the worst terminal, the axes, the
-  colour bar in mV and in percent of 0.7 V, and the title as vector text. The bins, the worst
-  point and the failure messages are those of the earlier script; the colour scale is its own. ``make ir-map-check`` draws a
-  small case whose worst drops are known and runs the unreadable-line case, which must fail; CI
-  runs it.
+  alone: the largest drop in each bin as an embedded PNG, the die outline, the worst terminal, the
+  axes, the colour bar in mV and in percent of 0.7 V, and the title as vector text. ``make
+  ir-map-check`` draws a small case whose worst drops are known and runs a voltage file with an
+  unreadable line, which must fail; CI runs it.
 * 144444c: the layout reports run the map script on the same ``python3`` as the other report
   scripts.
-* 930b305: the prerequisite check no longer asks for matplotlib. Its bad case now names a Python
+* 930b305: the prerequisite check asks for no plotting module. Its bad case names a Python
   without PyYAML and a missing layout command. The ECO's fence picture (``make eco-pictures``,
-  ``flow/eco_picture.py``) still imports matplotlib; it is not part of ``make signoff`` and was
-  not run.
+  ``flow/eco_picture.py``) imports matplotlib; it is not part of ``make signoff`` and was not run.
 * c7809d1: each map says in an SVG comment that ``flow/ir_map.py`` drew it and from which voltage
   file.
 
@@ -59,6 +55,5 @@ with the worst drops that sign-off's ``ir`` check reports: tile 3.21 mV VDD at (
 and 3.06 mV VSS at (55.73, 62.10) um; quadrant and ECO 11.46 mV VDD at (622.16, 64.64) um and
 10.66 mV VSS at (262.88, 64.26) um. The maps in ``runs/`` (``ecc_tile_*_ir.svg``,
 ``ecc_quadrant_*_ir.svg``, ``ecc_quadrant_eco1_*_ir.svg``) were drawn by ``flow/ir_map.py`` at
-c7809d1 from this run's voltage files; they replace the PNG maps that the earlier script drew from
-run w1. The quadrant's maps are empty over the tiles, whose own grid the quadrant's analysis does
+c7809d1 from this run's voltage files. The quadrant's maps are empty over the tiles, whose own grid the quadrant's analysis does
 not hold: each tile draws its current at its centre node.

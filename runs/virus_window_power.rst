@@ -79,5 +79,5 @@ Against the targets
   SIGNOFF OPEN, not PASS.
 
 The IR maps in ``runs/`` (``ecc_tile_*_ir.svg``, ``ecc_quadrant_*_ir.svg``,
-``ecc_quadrant_eco1_*_ir.svg``) were first redrawn from w1 as PNG; they are now SVG, drawn from the
-release run of 930b305, whose drops equal w1's (``runs/plain_python_release.rst``).
+``ecc_quadrant_eco1_*_ir.svg``) are drawn by ``flow/ir_map.py`` from the release run of 930b305,
+whose drops equal w1's (``runs/plain_python_release.rst``).

@@ -27,10 +27,8 @@ listed view misses: SIGNOFF PASS for the tile (28 checks), SIGNOFF OPEN for the 
 passed, `goals` open on power) and the ECO (30 passed, `goals` open on power), `record` compared at
 all three, and `make ir-combined` passed on both quadrants.
 
-From commit 930b305 `make signoff` needs no plotting package. Its prerequisite check asked for
-matplotlib, which only the IR maps imported, and so stopped the run before its first step on a
-machine without it; the maps are now SVG files drawn with Python's standard library
-(`flow/ir_map.py`). The release run on a fresh clone of 930b305, on a machine whose Python has no
+`make signoff` needs no plotting package: the IR maps are SVG files drawn with Python's standard
+library (`flow/ir_map.py`), and its prerequisite check asks for no plotting module. The release run on a fresh clone of 930b305, on a machine whose Python has no
 matplotlib (120 minutes, `runs/plain_python_signoff.txt`, read in `runs/plain_python_release.rst`),
 found all 11 prerequisites and passed 19 of 21 steps with the two listed view misses, with the
 verdicts and figures of the release run of f3f373b: SIGNOFF PASS for the tile, SIGNOFF OPEN for
