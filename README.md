@@ -224,7 +224,7 @@ by side (`tests/run_steps.sh`), and counts them:
 - the four-state reset check of both levels at RTL, shown failing on an RTL
   copy with one valid register left out of reset.
 
-On a fresh clone of 1ad8e73 with an empty home folder, `.ci/run` passed 11 of 11 steps in 8 minutes; the later commit changes only this line.
+On a fresh clone of 1ad8e73 with an empty home folder, `.ci/run` passed 11 of 11 steps in 8 minutes; later commits change only documents.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
 sign-off command on the tile and then on the quadrant (the tile's views are
