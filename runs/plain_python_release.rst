@@ -43,9 +43,9 @@ The run
 * ``make ir-combined``: 2.515%/2.353% (release 1.2) and 2.516%/2.353% (ECO) at 1.2 times, within 3%.
 
 These equal the figures of run w1 at 347bf48 and of the release run of f3f373b. The tile's
-``power`` check listed 3 items and its ``record`` 19 here, where that run's excerpt gives 4 and 20;
-the same 17 recorded figures were compared, every one within its tolerance. The cause of the
-difference in the item counts was not traced.
+``power`` check listed 3 items and its ``record`` 19, as in the earlier release runs whose excerpts
+show the tile's check lines (releases 1.1 and 1.2 and the closing sign-off run); the quadrant's and
+the ECO's listed 4 and 20.
 
 The maps
 --------

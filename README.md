@@ -196,8 +196,6 @@ Open:
   the new logic; the hand-written mutants stand in for them.
 - The ECO's fence picture (`make eco-pictures`, outside `make signoff`) still imports matplotlib,
   and was not drawn again on a machine without it.
-- The tile's sign-off listed 3 items in `power` and 19 in `record` in the release run of 930b305,
-  where that of f3f373b gave 4 and 20, with the same 17 figures compared; not traced.
 
 ## Building and checking
 
